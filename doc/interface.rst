@@ -88,8 +88,8 @@ Code   Rounding direction
 --------------------
 
 Operands are decoded as IEEE 754-2008 section 3.5.2 states. Every declet,
-canonical or not, decodes to its three-digit value. The trailing significand
-of an infinity is ignored. A NaN's payload is its trailing significand (33
+canonical or not, decodes to its three-digit value. Bits 121 to 0 of an
+infinity are ignored, and so are bits 120 to 110 of a NaN. A NaN's payload is its trailing significand (33
 digits). A signaling NaN has bit 121 set.
 
 4. Result Interface
@@ -130,6 +130,10 @@ implementation.
   and payload of the first NaN in this order: signaling ``op_a``, signaling
   ``op_b``, quiet ``op_a``, quiet ``op_b``.
 * Zero times infinity gives the positive quiet NaN with payload zero.
+* An inexact result has a 34-digit coefficient, or the exponent -6176 if it
+  is subnormal.
+* A zero product has the exclusive OR of the operand signs in every rounding
+  direction.
 * The exponent of an exact result is the preferred exponent (the sum of the
   operands' exponents) where the coefficient fits, and otherwise the nearest
   representable exponent. An exponent above 6111 is lowered by padding the

@@ -1,0 +1,198 @@
+=========================
+DFM Design Review Results
+=========================
+
+The plan was reviewed before design work, against the requirements alone.
+Concrete cases were worked through it step by step: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the hazards of the design itself. Only faults
+shown by a failing case are listed. Items R15 and R16 come from the same
+review of two later changes of the architecture.
+
+The table below gives each fault with its severity, the fix now in the
+specification (``doc/spec.rst``) and the interface specification
+(``doc/interface.rst``), or the reason for none, and the test or run that
+covers it. Bench runs are named by their argument ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The leading-zero counts give the product length only to within one
+       digit. X = 10\ :sup:`16` + 1 and Y = 10\ :sup:`17` + 1 have an exact
+       product of 34 digits, which a window set for 35 digits rounds to 33
+       digits with inexact set. X = 10\ :sup:`17` - 3 and
+       Y = 10\ :sup:`18` - 3 have a product of 35 digits, which a window set
+       for 34 digits rounds to ...0000 where roundTiesToEven gives ...0001.
+     - high
+     - The tail forms the window, the injection and the add for both
+       lengths and selects on the actual leading digit, which also sets the
+       round digit, sticky bit, inexact flag and exponent.
+     - ``+test=special`` with these operands and with full-length products
+       of 67 and 68 digits in every rounding direction.
+       ``model/check_model.py`` on the same cases.
+   * - R2
+     - A reduction frame of 36 digits loses the top digit. X = Y =
+       10\ :sup:`34` - 1 recodes to y(0) = -1 and y(34) = +1, and tile 7
+       forms 1000X - 1000, which has 37 digits. Four rows of plus or minus
+       5X reach 5.56 x 10\ :sup:`37`, which needs 39 digits in a signed
+       frame.
+     - high
+     - The tile frame is 36 + ``PP_PER_TILE`` digits (40) and the head
+       frame 39 digits. The running-sum bus stays at 36 digits.
+     - ``model/array_model.py`` on extreme operands (all nines, all fives,
+       alternating signs) at both sizes, before the RTL. The same vectors
+       in ``+test=special``.
+   * - R3
+     - Negative rows in a fixed frame. The two carry-save words cannot each
+       be sign-extended after a shift, so a modular sum carries an error of
+       10\ :sup:`36` down into the product.
+     - high
+     - Every row is biased to be non-negative (its ten's complement adds
+       10\ :sup:`35`). The row signs travel east in the used multiplier
+       slots, and the tail subtracts them at digit 35.
+     - ``model/array_model.py``, which checks every row, frame and bus
+       value for range. ``+test=special`` and ``+test=random`` with many
+       negative recoded digits.
+   * - R4
+     - Parity status was kept in the core domain. A core reset alone erased
+       a recorded error, a ring reset alone left it set, a read right after
+       a clear returned the old bit, and a second clear while the first
+       handshake was open was lost.
+     - high
+     - The sticky bits and the first failing index are held in the ring
+       domain. The core reports each error by request and acknowledge, and
+       a set wins over a clear.
+     - ``+test=parity``, ``+test=core_reset`` and ``+test=ring_reset``: an
+       error, then each reset alone, then a status read; a clear followed
+       at once by a read; two clears back to back; an error racing a clear.
+   * - R5
+     - The first failing index crossed while the core could change it.
+       After a core reset the ring read entry 0 with the error bit still
+       set, and an error racing a clear changed the index under a set bit.
+     - medium
+     - The core holds the index stable while its report request is high,
+       and the crossing is qualified by the synchronized request.
+     - Sign-off ``crossings`` with the scheme listed. The bench runs of R4.
+   * - R6
+     - The clock-gate override in CTRL had no path into the tiles, which
+       hold most of the gated registers.
+     - medium
+     - A ``gate_force`` chain through every tile, ORed into the enable of
+       each clock gate.
+     - ``+test=gate_override``, with the override set under full traffic.
+       Sign-off ``equiv`` with the gates as enables.
+   * - R7
+     - The ring node dropped packets while in reset, which silently lost
+       the traffic of other nodes. Whether a packet in the first cycles
+       after the release was executed depended on the synchronizer.
+     - medium
+     - In reset the node forwards every packet unanswered. It executes
+       packets from a stated edge after ``ring_rst_n`` rises.
+     - ``+test=ring_reset``: a ring reset alone in mid-traffic, a packet in
+       the first cycle after the release and one at the stated edge, with
+       their outcomes checked.
+   * - R8
+     - The handshake outputs were reset synchronously while ``rst_n`` is
+       asserted asynchronously, so a transfer could complete at the first
+       edge after ``rst_n`` fell. Clock gates closed during reset could
+       keep a stale valid bit.
+     - medium
+     - The output of the reset synchronizer gates ``op_ready`` and
+       ``res_valid`` at once. Clock gates are forced open during reset.
+     - ``+test=core_reset`` with ``rst_n`` asserted between edges under
+       traffic. The four-state reset simulation. Sign-off ``gatesim`` from
+       random starts.
+   * - R9
+     - The top was at about 10% utilization. A die of 560 x 126 um less the
+       tiles, channels and SRAMs left 23,900 um\ :sup:`2` for
+       2,300 um\ :sup:`2` of top cells.
+     - high
+     - The bands along the row became plain channels (6 um south for the
+       clock trunk, 2 um north). Signals that cross the row travel through
+       the tiles on ``pass_east`` and ``pass_west``. The end regions are
+       sized at 54%, and the die shrank to about 495 x 116 um.
+     - The floorplan check script in CI (utilization of the top regions).
+       The utilization script on the placed top.
+   * - R10
+     - Hold on the tile-to-tile hops. With 100 ps of skew allowed between
+       neighbours, each of about 580 pass-through bits needed about 79 ps
+       of padding at FF, about 4,300 buffers or 11% of the tile's cell area
+       against the limit of 8%.
+     - high
+     - A neighbour skew budget of 20 ps at FF. Neighbours share the deepest
+       branch of the clock tree, and the tile port budgets cover skew, OCV
+       and hold uncertainty, half from each tile.
+     - The flat timing script at FF on every hop. The skew script. The
+       hold-buffer area script at each level.
+   * - R11
+     - The top's M7 mesh was to land on M5 straps, but both layers are
+       vertical and never cross, so the SRAMs and the top regions would be
+       tied to the grid at a few points or not at all.
+     - high
+     - M5 straps over each SRAM land on its M4 supply pins, M6 straps run
+       over the SRAM columns and the top regions, and M7 lands on M6.
+     - Sign-off ``grid`` and ``ir`` at the top. The CI check for
+       unconnected supplies.
+   * - R12
+     - The SRAM inputs need 50 ps of hold at every corner. Padding about
+       640 inputs would take 4 to 9% of the top's cell area.
+     - medium
+     - The SRAM clock pins hang on a branch that arrives up to 50 ps early.
+       The unused write masks are tied off.
+     - The hold-buffer area script at the top. Sign-off ``slack`` for hold
+       at FF.
+   * - R13
+     - The kit's SRAM view gives about 5.7 mW per SRAM at one access per
+       cycle on each port, not the 3 mW assumed, and a further macro power
+       figure would be added to it.
+     - low
+     - No macro power is added. The IR run uses the view's figure, at least
+       3 mW per SRAM, and the power report states it.
+     - Sign-off ``power`` and ``ir`` at the top, whose notes give the
+       figure.
+   * - R14
+     - The result outputs seemed to be timed from the clock pin, where
+       420 ps of insertion plus the clock-to-output delay exceed
+       943 - 470 - 28 = 445 ps.
+     - none (clarified)
+     - No fix is needed. Port budgets count from the mean clock arrival at
+       the port registers, which is the sign-off reference, so the
+       insertion does not enter. The port registers of each interface share
+       one leaf tree.
+     - Sign-off ``sdc``, ``clocks`` and ``slack`` on the port paths.
+   * - R15
+     - Later change of the ring node in reset. A node that forwarded
+       packets unchanged during its reset passed a write with hop count 0
+       to the next node, which executed it, and packets for the nodes
+       beyond arrived one hop early.
+     - high
+     - In reset the node still decrements the hop count of every
+       unanswered packet, with 0 wrapping to 63. A packet for the node in
+       reset returns unanswered, and packets for the nodes beyond stay
+       correctly addressed.
+     - ``+test=ring_reset``.
+   * - R16
+     - Later change of the parity reports. A core reset during a report
+       cleared the entry-index registers while the ring domain read them,
+       so the ring recorded index 0 or a mixture of old and new bits.
+     - medium
+     - The entry-index registers, with their copies on the way from the
+       result buffer, are exempt from the core reset, and only the request
+       is cleared. A core reset during a report records the reported index
+       or nothing.
+     - ``+test=core_reset`` and ``+test=parity``.
+
+Two faults were suspected and not shown, and stay open. The first is the
+timing of F4, where the second half of the 3X add and the selection of the
+head's rows are in series. It is settled by the feeder's synthesized and
+placed timing at SS. The second concerns the clock-gate override. GATEOVR
+changes power only, so a mutant that breaks it changes no result and can
+survive the bench. It may need the equivalence argument of R6 or a power
+comparison in ``+test=gate_override``.
