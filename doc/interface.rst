@@ -196,9 +196,10 @@ low after the edge. A valid packet is treated as follows.
 
 * A packet with the response bit set is forwarded unchanged.
 * A packet with the response bit clear and a hop count of zero is executed.
-  A read returns the register value in the data field. A write updates the
-  register and returns its value after the write. The response bit is set
-  and the other fields are unchanged.
+  A read returns the register value before the sampling edge in the data
+  field. A write updates the register and returns its value after the write,
+  including any error recorded at the same edge. The response bit is set and
+  the other fields are unchanged.
 * A packet with the response bit clear and a nonzero hop count is forwarded
   with its hop count decremented by one.
 
@@ -249,7 +250,9 @@ Bits   Field     Function
 A write of 1 to OBERR or RBERR clears it. If an error of that buffer is
 recorded in the same ``ring_clk`` cycle, the bit stays set: a set wins over
 a clear. FIRSTIDX and FIRSTBUF are loaded only by an error recorded while
-both sticky bits are clear, and are otherwise held.
+both sticky bits are clear, and are otherwise held. Where errors of both
+buffers are recorded at the same edge, FIRSTBUF and FIRSTIDX name the
+operand-buffer error.
 
 The control bits reach the core domain through two-flop synchronizers, so
 a change of CTRL takes effect in the core a few ``clk`` cycles after the
@@ -261,13 +264,25 @@ response leaves the node. Each bit is synchronized on its own.
 Each operand-buffer entry holds both operands, the rounding direction, the
 tag and one even-parity bit per byte of these 267 bits (34 bits). Each
 result-buffer entry holds the result, the flags, the tag and one parity bit
-per byte of these 140 bits (18 bits). Parity is written on every write and,
-where enabled, checked on every read. The entries of each buffer are used in
-order, from entry 0 after a core reset, wrapping from 127 to 0, so the
-operand pair accepted *k*-th after a core reset (counting from 0) occupies
-operand-buffer entry *k* mod 128, and its result occupies result-buffer entry
-*k* mod 128. An operation or result whose entry
-fails its check is processed and delivered as read. The failure is reported
+per byte of these 140 bits (18 bits). The entries are laid out as the table
+below shows, from bit 0 upward. Byte *k* is bits 8\ *k* + 7 to 8\ *k*, and
+byte 0 is the one whose parity the injection bits invert.
+
+=============== ============================================================
+Buffer          Entry, from bit 0
+=============== ============================================================
+operand buffer  ``op_a`` (128), ``op_b`` (128), ``op_rm`` (3), ``op_tag`` (8),
+                parity (34)
+result buffer   ``res_value`` (128), ``res_flags`` (4), ``res_tag`` (8),
+                parity (18)
+=============== ============================================================
+
+Parity is written on every write and, where enabled, checked on every read.
+The entries of each buffer are used in order, from entry 0 after a core
+reset, wrapping from 127 to 0, so the operand pair accepted *k*-th after a
+core reset (counting from 0) occupies operand-buffer entry *k* mod 128, and
+its result occupies result-buffer entry *k* mod 128. An operation or result
+whose entry fails its check is processed and delivered as read. The failure is reported
 to the ring domain as described below.
 
 The core reports the errors of each buffer by a four-phase handshake into
@@ -276,7 +291,9 @@ ring domain records the error and raises an acknowledge, the core drops the
 request, and the ring domain drops the acknowledge. Both request and
 acknowledge cross through two-flop synchronizers, and the index is read only
 while the synchronized request is high. While a report of a buffer is in
-progress, further errors of that buffer are not reported.
+progress, further errors of that buffer are not reported. Both handshakes
+start at the west end, next to the ring node. A result-buffer error is
+carried there from the east end through the tiles, with the entry index.
 
 7. Resets
 =========
@@ -312,8 +329,9 @@ second rising edge of ``ring_clk`` after ``ring_rst_n`` rises is still
 forwarded as in reset. A packet sampled at the third edge or later is
 executed.
 
-A parity report that was in progress when the ring reset came completes
-after it, and is then recorded.
+A parity report that the ring domain had not yet acknowledged when the ring
+reset came is recorded after the reset. A report that it had acknowledged is
+lost with the rest of STATUS.
 
 8. Resolution of Conflicts
 ==========================

@@ -7,14 +7,19 @@ package dfm_pkg;
   // ---------------------------------------------------------------------------
   // Array sizing
   // ---------------------------------------------------------------------------
-  localparam int TILES         = 8;
-  localparam int PP_PER_TILE   = 4;
-  localparam int ROWS          = 35;
-  localparam int HEAD_ROWS     = ROWS - TILES * PP_PER_TILE;
-  localparam int SUM_DIGITS    = 36;
-  localparam int MCAND_DIGITS  = 35;
-  localparam int MPLIER_SLOTS  = TILES * PP_PER_TILE;
-  localparam int RETIRED_DIGITS = HEAD_ROWS + TILES * PP_PER_TILE;
+  localparam int TILES             = 8;
+  localparam int PP_PER_TILE       = 4;
+  localparam int ROWS              = 35;
+  localparam int HEAD_ROWS         = (ROWS > TILES * PP_PER_TILE) ? ROWS - TILES * PP_PER_TILE : 0;
+  localparam int COEFF_DIGITS      = 34;
+  localparam int SUM_DIGITS        = 36;
+  localparam int MCAND_DIGITS      = 35;
+  localparam int MPLIER_SLOTS      = TILES * PP_PER_TILE;
+  localparam int RETIRED_DIGITS    = HEAD_ROWS + TILES * PP_PER_TILE;
+  localparam int TILE_FRAME_DIGITS = SUM_DIGITS + PP_PER_TILE;
+  localparam int HEAD_FRAME_DIGITS = SUM_DIGITS + HEAD_ROWS;
+  // head row ports keep one unused row when the head has none
+  localparam int HEAD_ROW_PORTS    = (HEAD_ROWS > 0) ? HEAD_ROWS : 1;
 
   // ---------------------------------------------------------------------------
   // Pipeline
@@ -78,7 +83,7 @@ package dfm_pkg;
   // ---------------------------------------------------------------------------
   // Signals carried through the tiles between the two ends of the row
   // ---------------------------------------------------------------------------
-  localparam int PASS_EAST_W = 3;
+  localparam int PASS_EAST_W = 2;
   localparam int PASS_WEST_W = 9;
 
   // ---------------------------------------------------------------------------

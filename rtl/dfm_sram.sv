@@ -1,0 +1,30 @@
+// =============================================================================
+// dfm_sram.sv : 128x64 buffer SRAM wrapper
+// =============================================================================
+
+module dfm_sram
+  import dfm_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  read_enable,
+  input  logic [BUF_ADDR_W-1:0] read_address,
+  output logic [63:0]           read_data,
+  input  logic                  write_enable,
+  input  logic [BUF_ADDR_W-1:0] write_address,
+  input  logic [63:0]           write_data
+);
+
+  // Every write covers the whole word, so the bit masks are tied high.
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable),
+    .wen_in    (write_enable),
+    .raddr_in  (read_address),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (read_data)
+  );
+
+endmodule
