@@ -67,6 +67,10 @@ when the 128-entry operand buffer is full, and it is low while the core reset
 is asserted or stretched (section 7.1). ``op_valid`` may be high while
 ``op_ready`` is low; nothing is then accepted.
 
+With ``res_ready`` held low, exactly 259 operand pairs are accepted before
+``op_ready`` falls: 128 fill the result buffer, three wait in the result
+port's stages and 128 fill the operand buffer.
+
 3.2 Rounding Direction
 ----------------------
 
@@ -254,9 +258,11 @@ both sticky bits are clear, and are otherwise held. Where errors of both
 buffers are recorded at the same edge, FIRSTBUF and FIRSTIDX name the
 operand-buffer error.
 
-The control bits reach the core domain through two-flop synchronizers, so
-a change of CTRL takes effect in the core a few ``clk`` cycles after the
-response leaves the node. Each bit is synchronized on its own.
+The control bits reach the core domain through two-flop synchronizers, and
+RBCHK and RBINJ then travel to the east end through the tiles. A change of
+CTRL takes effect everywhere in the core within 16 rising edges of ``clk``
+after the ``ring_clk`` edge that loads it. Each bit is synchronized on its
+own.
 
 6.4 Parity
 ----------

@@ -8,7 +8,7 @@ package dfm_pkg;
   // Array sizing
   // ---------------------------------------------------------------------------
   localparam int TILES             = 8;
-  localparam int PP_PER_TILE       = 4;
+  localparam int PP_PER_TILE       = 5;
   localparam int ROWS              = 35;
   localparam int HEAD_ROWS         = (ROWS > TILES * PP_PER_TILE) ? ROWS - TILES * PP_PER_TILE : 0;
   localparam int COEFF_DIGITS      = 34;

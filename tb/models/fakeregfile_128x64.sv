@@ -15,38 +15,36 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] memory [0:127];
+  logic        rclk_last;
+  logic        wclk_last;
+  logic        read_edge;
+  logic        write_edge;
 
-  realtime     read_time  = -1.0;
-  realtime     write_time = -1.0;
-  logic [6:0]  read_address;
-  logic [6:0]  write_address;
+  initial begin
+    rclk_last = 1'b1;
+    wclk_last = 1'b1;
+  end
 
-  // Read and write of one address at one edge give unknown read data. Each
-  // port stamps its edge, and whichever port runs second in that time step
-  // sees the other's stamp.
+  // Both ports in one process, so that a read and a write of one address
+  // at the same clock edge are seen together and the read data becomes X.
+  always @(rclk or wclk) begin
+    read_edge  = (rclk === 1'b1) && (rclk_last === 1'b0);
+    write_edge = (wclk === 1'b1) && (wclk_last === 1'b0);
+    rclk_last  = rclk;
+    wclk_last  = wclk;
 
-  // Read port
-  always @(posedge rclk) begin
-    if (ren_in) begin
-      read_time = $realtime;
-      read_address = raddr_in;
-      if (write_time == $realtime && write_address == raddr_in) begin
+    // Read port
+    if (read_edge && ren_in) begin
+      if (write_edge && wen_in && waddr_in == raddr_in) begin
         rdata_out <= 'x;
       end else begin
         rdata_out <= memory[raddr_in];
       end
     end
-  end
 
-  // Write port
-  always @(posedge wclk) begin
-    if (wen_in) begin
-      write_time = $realtime;
-      write_address = waddr_in;
+    // Write port
+    if (write_edge && wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-      if (read_time == $realtime && read_address == waddr_in) begin
-        rdata_out <= 'x;
-      end
     end
   end
 
