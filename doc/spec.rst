@@ -336,7 +336,8 @@ suffix ``_in`` on the input edge and ``_out`` on the output edge.
 ==================== ====== ====== ====== ===========================================
 Bus                  In     Bits 4 Bits 5 Content
 ==================== ====== ====== ====== ===========================================
-``sum_s``, ``sum_w`` west   288    288    running sum, two BCD-4221 words of 36 digits
+``sum_s``, ``sum_w`` west   270    270    running sum, two BCD-4221 words of 34
+                                          digits, the top carry digit 2 bits wide
 ``mcand``            west   140    140    X, 35 digits, BCD-4221
 ``mcand3``           west   140    140    3X, 35 digits, BCD-4221
 ``mplier``           west   128    160    recoded digits, one slot {sign, magnitude}
@@ -354,7 +355,7 @@ Bus                  In     Bits 4 Bits 5 Content
 ``scan_en``          west   1      1      scan enable, unregistered feed-through
 ``gate_force``       west   1      1      clock-gate override
 ``scan_in/out``      west   4      4      four scan chains
-total per side edge         899    951
+total per side edge         880    932
 ==================== ====== ====== ====== ===========================================
 
 The clock pin ``clk`` is on the south edge, at its middle. The supply pins

@@ -9,11 +9,14 @@ import sys
 # -----------------------------------------------------------------------------
 # Sizes
 # -----------------------------------------------------------------------------
-TILES         = 8
-ROWS          = 35
-COEFF_DIGITS  = 34
-MCAND_DIGITS  = 35
-SUM_DIGITS    = 36
+TILES             = 8
+ROWS              = 35
+COEFF_DIGITS      = 34
+MCAND_DIGITS      = 35
+SUM_S_DIGITS      = 34
+SUM_W_DIGITS      = 34
+SUM_W_TOP_LIMIT   = 3
+FRAME_BASE_DIGITS = 36
 
 
 class Sizing:
@@ -25,8 +28,8 @@ class Sizing:
         self.head_rows      = max(ROWS - TILES * pp_per_tile, 0)
         self.mplier_slots   = TILES * pp_per_tile
         self.retired_digits = self.head_rows + TILES * pp_per_tile
-        self.tile_frame     = SUM_DIGITS + pp_per_tile
-        self.head_frame     = SUM_DIGITS + self.head_rows
+        self.tile_frame     = FRAME_BASE_DIGITS + pp_per_tile
+        self.head_frame     = FRAME_BASE_DIGITS + self.head_rows
 
 
 # -----------------------------------------------------------------------------
@@ -144,6 +147,7 @@ def recode(mplier_digits):
         signed = digit - (10 if digit >= 5 else 0) + (1 if low >= 5 else 0)
         assert -5 <= signed <= 5
         slots.append((1 if signed < 0 else 0, abs(signed)))
+    assert slots[ROWS - 1][0] == 0, "the top row is never negative"
     assert sum((-m if s else m) * 10 ** i for i, (s, m) in enumerate(slots)) == \
         plain_value(mplier_digits)
     return slots
@@ -206,7 +210,17 @@ def retire_adder(sum_low, carry_low, carry_in):
 
 
 # largest totals seen, for the range report of the self-check
-LARGEST = {"head frame": 0, "tile frame": 0, "running sum": 0}
+LARGEST = {"head frame": 0, "tile frame": 0, "running sum": 0, "sum_s top digit": 0, "sum_w top digit": 0}
+
+
+def sum_words(sum_word, carry_word):
+    """The running-sum words cut to the bus widths; every digit cut off must be zero."""
+    assert all(code == 0 for code in sum_word[SUM_S_DIGITS:]), "sum word wider than the bus"
+    assert all(code == 0 for code in carry_word[SUM_W_DIGITS:]), "carry word wider than the bus"
+    sum_word = place(sum_word[:SUM_S_DIGITS], 0, SUM_S_DIGITS)
+    carry_word = place(carry_word[:SUM_W_DIGITS], 0, SUM_W_DIGITS)
+    assert carry_word[-1] <= SUM_W_TOP_LIMIT, "carry word top digit above its two bits"
+    return sum_word, carry_word
 
 
 # -----------------------------------------------------------------------------
@@ -216,8 +230,8 @@ class Bus:
 
     def __init__(self, sizing):
         self.sizing       = sizing
-        self.sum_s        = [0] * SUM_DIGITS
-        self.sum_w        = [0] * SUM_DIGITS
+        self.sum_s        = [0] * SUM_S_DIGITS
+        self.sum_w        = [0] * SUM_W_DIGITS
         self.mcand        = [0] * MCAND_DIGITS
         self.mcand3       = [0] * MCAND_DIGITS
         self.mplier       = [0] * sizing.mplier_slots
@@ -249,7 +263,7 @@ def head(sizing, table, slots):
 
     hot_ones = [slots[i][0] for i in range(ROWS)]
     if sizing.head_rows == 0:
-        bus.sum_w = place(hot_ones, 0, SUM_DIGITS)
+        bus.sum_s, bus.sum_w = sum_words([0], hot_ones)
         return bus
 
     frame = sizing.head_frame
@@ -261,9 +275,7 @@ def head(sizing, table, slots):
 
     retire = sizing.head_rows
     digits, carry = retire_adder(level2_s[:retire], level2_w[:retire], 0)
-    bus.sum_s = level2_s[retire:]
-    bus.sum_w = level2_w[retire:]
-    assert len(bus.sum_s) == SUM_DIGITS
+    bus.sum_s, bus.sum_w = sum_words(level2_s[retire:], level2_w[retire:])
     bus.retired[sizing.retired_digits - retire:] = digits
     bus.retire_carry = carry
     return bus
@@ -310,8 +322,7 @@ def tile(bus_in, table):
     assert word_value(final_s) + word_value(final_w) == frame_total
 
     digits, carry = retire_adder(final_s[:count], final_w[:count], bus_in.retire_carry)
-    bus.sum_s = final_s[count:]
-    bus.sum_w = final_w[count:]
+    bus.sum_s, bus.sum_w = sum_words(final_s[count:], final_w[count:])
     bus.mcand = bus_in.mcand
     bus.mcand3 = bus_in.mcand3
     bus.mplier = bus_in.mplier[count:] + bus_in.mplier[:count]
@@ -356,9 +367,11 @@ def run_array(sizing, mcand_value, mplier_value):
         low = plain_value(bus.retired[sizing.retired_digits - base:]) if base else 0
         upper = word_value(bus.sum_s) + word_value(bus.sum_w) + bus.retire_carry
         assert low + 10 ** base * upper == added, "invariant broken after unit {}".format(t)
-        assert word_value(bus.sum_s) < 10 ** SUM_DIGITS
-        assert word_value(bus.sum_w) < 10 ** SUM_DIGITS
+        assert len(bus.sum_s) == SUM_S_DIGITS and len(bus.sum_w) == SUM_W_DIGITS
+        assert bus.sum_w[-1] <= SUM_W_TOP_LIMIT
         LARGEST["running sum"] = max(LARGEST["running sum"], upper)
+        LARGEST["sum_s top digit"] = max(LARGEST["sum_s top digit"], bus.sum_s[-1])
+        LARGEST["sum_w top digit"] = max(LARGEST["sum_w top digit"], bus.sum_w[-1])
         assert bus.retire_carry in (0, 1)
         assert all(0 <= d <= 9 for d in bus.retired)
 
@@ -372,6 +385,123 @@ def run_array(sizing, mcand_value, mplier_value):
     assert rebuilt == product, "identity fails for {} x {}".format(mcand_value, mplier_value)
     assert 0 <= rebuilt < 10 ** 68
     return buses, banks, head_signs
+
+
+# -----------------------------------------------------------------------------
+# Running-sum widths
+# -----------------------------------------------------------------------------
+# The bus widths are proved for every input, not only for the operands run
+# here. Each digit of a word is described by the set of codes that it can
+# hold, and these sets are carried through the same adders as the RTL's,
+# treating the codes of different digits and words as independent. That can
+# only widen the sets, so a code that never appears here never appears in the
+# hardware. A unit whose inputs are at most as wide as the bus gives outputs
+# at most as wide, and the outputs of the head also fit, so by induction
+# every tile edge does. The check also fails where a word is wider than this
+# description needs: every bit of the tile's output words must be able to
+# take both values.
+ALL_CODES = frozenset(range(16))
+ZERO_CODE = frozenset([0])
+
+
+def reach_sum_majority(first, second, third):
+    sum_codes = []
+    majority_5211 = []
+    for a_set, b_set, c_set in zip(first, second, third):
+        sums = set()
+        majorities = set()
+        for a in a_set:
+            for b in b_set:
+                for c in c_set:
+                    sums.add(a ^ b ^ c)
+                    majorities.add(TO_5211[(a & b) | (a & c) | (b & c)])
+        sum_codes.append(frozenset(sums))
+        majority_5211.append(frozenset(majorities))
+    return sum_codes, majority_5211
+
+
+def reach_double(majority_5211):
+    doubled = []
+    for position, codes in enumerate(majority_5211):
+        lows = {code >> 3 for code in majority_5211[position - 1]} if position > 0 else {0}
+        doubled.append(frozenset(((code & 7) << 1) | low for code in codes for low in lows))
+    return doubled
+
+
+def reach_csa(first, second, third):
+    sum_codes, majority_5211 = reach_sum_majority(first, second, third)
+    return sum_codes, reach_double(majority_5211)
+
+
+def reach_place(codes, offset, frame):
+    placed = [ZERO_CODE] * offset + list(codes)
+    return placed + [ZERO_CODE] * (frame - len(placed))
+
+
+def reach_bus():
+    top = frozenset(range(SUM_W_TOP_LIMIT + 1))
+    return [ALL_CODES] * SUM_S_DIGITS, [ALL_CODES] * (SUM_W_DIGITS - 1) + [top]
+
+
+def reach_row(frame, offset):
+    return reach_place([ALL_CODES] * MCAND_DIGITS, offset, frame)
+
+
+def reach_head(sizing):
+    # the top row is never negative (recode)
+    hot_ones = [frozenset([0, 1])] * (ROWS - 1) + [ZERO_CODE]
+    if sizing.head_rows == 0:
+        return [ZERO_CODE], hot_ones
+    frame = sizing.head_frame
+    rows = [reach_row(frame, i) for i in range(sizing.head_rows)]
+    level1_s, level1_w = reach_csa(rows[0], rows[1], rows[2])
+    level2_s, level2_w = reach_csa(level1_s, level1_w, reach_place(hot_ones, 0, frame))
+    return level2_s[sizing.head_rows:], level2_w[sizing.head_rows:]
+
+
+def reach_tile(sizing, sum_s, sum_w):
+    count = sizing.pp_per_tile
+    frame = sizing.tile_frame
+    rows = [reach_row(frame, k) for k in range(count)]
+    a1, b1 = reach_csa(reach_place(sum_s, 0, frame), reach_place(sum_w, 0, frame), rows[0])
+    a2, b2 = reach_csa(rows[1], rows[2], rows[3])
+    a3, h3 = reach_sum_majority(a1, b1, a2)
+    b3 = reach_double(h3)
+    if count == 4:
+        final_s, final_w = reach_csa(a3, b3, b2)
+    else:
+        a4, b4 = reach_csa(b2, rows[4], a3)
+        final_s, final_w = reach_csa(a4, b4, b3)
+    return final_s[count:], final_w[count:]
+
+
+def fits(word, bus):
+    for position, codes in enumerate(word):
+        allowed = bus[position] if position < len(bus) else ZERO_CODE
+        if not codes <= allowed:
+            return False
+    return True
+
+
+def prove_sum_widths(sizing):
+    bus_s, bus_w = reach_bus()
+    head_s, head_w = reach_head(sizing)
+    assert fits(head_s, bus_s) and fits(head_w, bus_w), "head output wider than the bus"
+    tile_s, tile_w = reach_tile(sizing, bus_s, bus_w)
+    assert fits(tile_s, bus_s) and fits(tile_w, bus_w), "tile output wider than the bus"
+
+    # largest code of each digit, and the bits that can be set and cleared
+    for word, bus in ((tile_s, bus_s), (tile_w, bus_w)):
+        for position, allowed in enumerate(bus):
+            bits = max(allowed)
+            assert max(word[position]) == bits, "digit {} never reaches its largest code".format(position)
+            set_bits = 0
+            clear_bits = 0
+            for code in word[position]:
+                set_bits |= code
+                clear_bits |= ~code & bits
+            assert set_bits == clear_bits == bits, "constant bit at digit {}".format(position)
+    return 4 * SUM_S_DIGITS, 4 * (SUM_W_DIGITS - 1) + SUM_W_TOP_LIMIT.bit_length()
 
 
 # -----------------------------------------------------------------------------
@@ -427,6 +557,9 @@ def self_check(count, seed):
         pairs.append((random_operand(rng), random_operand(rng)))
     for pp_per_tile in (4, 5):
         sizing = Sizing(pp_per_tile)
+        sum_s_bits, sum_w_bits = prove_sum_widths(sizing)
+        print("array_model: PP_PER_TILE {}: running-sum words of {} and {} bits hold every reachable code".format(
+            pp_per_tile, sum_s_bits, sum_w_bits))
         for name in LARGEST:
             LARGEST[name] = 0
         for x, y in pairs:
@@ -436,7 +569,9 @@ def self_check(count, seed):
             print("  largest head frame total  {:.4e} (frame {} digits)".format(
                 LARGEST["head frame"], sizing.head_frame))
         print("  largest tile frame total  {:.4e} (frame {} digits)".format(LARGEST["tile frame"], sizing.tile_frame))
-        print("  largest running sum S+W+c {:.4e} (bus {} digits per word)".format(LARGEST["running sum"], SUM_DIGITS))
+        print("  largest running sum S+W+c {:.4e}".format(LARGEST["running sum"]))
+        print("  largest top digit codes   sum_s {:x}, sum_w {:x} (limit {:x})".format(
+            LARGEST["sum_s top digit"], LARGEST["sum_w top digit"], SUM_W_TOP_LIMIT))
 
 
 def main():

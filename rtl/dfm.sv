@@ -49,8 +49,8 @@ module dfm
   localparam int EAST_RB_INJECT = 1;
 
   // Index k is the west edge of tile k, index TILES the east edge of tile 7
-  logic [4*SUM_DIGITS-1:0]     sum_s          [0:TILES];
-  logic [4*SUM_DIGITS-1:0]     sum_w          [0:TILES];
+  logic [SUM_S_BITS-1:0]       sum_s          [0:TILES];
+  logic [SUM_W_BITS-1:0]       sum_w          [0:TILES];
   logic [4*MCAND_DIGITS-1:0]   mcand          [0:TILES];
   logic [4*MCAND_DIGITS-1:0]   mcand3         [0:TILES];
   logic [4*MPLIER_SLOTS-1:0]   mplier         [0:TILES];

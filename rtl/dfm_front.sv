@@ -16,8 +16,8 @@ module dfm_front
   input  logic [2:0]                  f1_rm,
   input  logic [7:0]                  f1_tag,
 
-  output logic [4*SUM_DIGITS-1:0]     sum_s_out,
-  output logic [4*SUM_DIGITS-1:0]     sum_w_out,
+  output logic [SUM_S_BITS-1:0]       sum_s_out,
+  output logic [SUM_W_BITS-1:0]       sum_w_out,
   output logic [4*MCAND_DIGITS-1:0]   mcand_out,
   output logic [4*MCAND_DIGITS-1:0]   mcand3_out,
   output logic [4*MPLIER_SLOTS-1:0]   mplier_out,

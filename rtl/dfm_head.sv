@@ -18,8 +18,8 @@ module dfm_head
   input  logic [4*ROWS-1:0]                        slots_in,
   input  logic [HEAD_ROW_PORTS*4*MCAND_DIGITS-1:0] head_rows_in,
 
-  output logic [4*SUM_DIGITS-1:0]                  sum_s_out,
-  output logic [4*SUM_DIGITS-1:0]                  sum_w_out,
+  output logic [SUM_S_BITS-1:0]                    sum_s_out,
+  output logic [SUM_W_BITS-1:0]                    sum_w_out,
   output logic [4*MCAND_DIGITS-1:0]                mcand_out,
   output logic [4*MCAND_DIGITS-1:0]                mcand3_out,
   output logic [4*MPLIER_SLOTS-1:0]                mplier_out,
@@ -97,8 +97,10 @@ module dfm_head
   end
 
   if (HEAD_ROWS == 0) begin : g_register_only
+    // The top row's digit is the recoding carry (0 or 1), so its hot one is
+    // always zero and falls outside the carry word.
     always_ff @(posedge clk_h1) begin
-      sum_w_out <= hot_ones[4*SUM_DIGITS-1:0];
+      sum_w_out <= hot_ones[SUM_W_BITS-1:0];
     end
 
     assign sum_s_out        = '0;
@@ -183,8 +185,8 @@ module dfm_head
     end
 
     always_ff @(posedge clk_h1) begin
-      sum_s_out        <= sum_b[FRAME_W-1:4*HEAD_ROWS];
-      sum_w_out        <= carry_b[FRAME_W-1:4*HEAD_ROWS];
+      sum_s_out        <= sum_b[4*HEAD_ROWS +: SUM_S_BITS];
+      sum_w_out        <= carry_b[4*HEAD_ROWS +: SUM_W_BITS];
       retired_out      <= {retired_new, {4*(RETIRED_DIGITS-HEAD_ROWS){1'b0}}};
       retire_carry_out <= carry[HEAD_ROWS];
     end

@@ -12,12 +12,21 @@ package dfm_pkg;
   localparam int ROWS              = 35;
   localparam int HEAD_ROWS         = (ROWS > TILES * PP_PER_TILE) ? ROWS - TILES * PP_PER_TILE : 0;
   localparam int COEFF_DIGITS      = 34;
-  localparam int SUM_DIGITS        = 36;
   localparam int MCAND_DIGITS      = 35;
   localparam int MPLIER_SLOTS      = TILES * PP_PER_TILE;
   localparam int RETIRED_DIGITS    = HEAD_ROWS + TILES * PP_PER_TILE;
-  localparam int TILE_FRAME_DIGITS = SUM_DIGITS + PP_PER_TILE;
-  localparam int HEAD_FRAME_DIGITS = SUM_DIGITS + HEAD_ROWS;
+  // The running sum leaves every unit as a 34-digit sum word and a carry word
+  // whose top digit is at most 3 and keeps only its two low bits. No other
+  // bit can be set (model/array_model.py proves it for both sizes).
+  localparam int SUM_S_DIGITS      = 34;
+  localparam int SUM_W_DIGITS      = 34;
+  localparam int SUM_S_BITS        = 4 * SUM_S_DIGITS;
+  localparam int SUM_W_BITS        = 4 * SUM_W_DIGITS - 2;
+  // A frame holds the whole sum before the shift in one word: 36 digits plus
+  // the rows that the unit adds.
+  localparam int FRAME_BASE_DIGITS = 36;
+  localparam int TILE_FRAME_DIGITS = FRAME_BASE_DIGITS + PP_PER_TILE;
+  localparam int HEAD_FRAME_DIGITS = FRAME_BASE_DIGITS + HEAD_ROWS;
   // head row ports keep one unused row when the head has none
   localparam int HEAD_ROW_PORTS    = (HEAD_ROWS > 0) ? HEAD_ROWS : 1;
 

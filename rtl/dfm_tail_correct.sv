@@ -7,8 +7,8 @@ module dfm_tail_correct
 #(
   parameter int UPPER_DIGITS = 33
 ) (
-  input  logic [4*SUM_DIGITS-1:0]     sum_s,
-  input  logic [4*SUM_DIGITS-1:0]     sum_w,
+  input  logic [SUM_S_BITS-1:0]       sum_s,
+  input  logic [SUM_W_BITS-1:0]       sum_w,
   input  logic [4*RETIRED_DIGITS-1:0] retired,
   input  logic                        retire_carry,
   input  logic [4*MPLIER_SLOTS-1:0]   mplier,
@@ -29,11 +29,14 @@ module dfm_tail_correct
   localparam int OFFSET         = RETIRED_DIGITS - BIAS_DIGIT;
   localparam int PAYLOAD_DIGITS = 33;
 
-  logic [ROWS-1:0] row_sign;
+  logic [ROWS-1:0]           row_sign;
+  logic [4*SUM_W_DIGITS-1:0] sum_w_digits;
 
   function automatic logic [4:0] value_4221(input logic [3:0] code);
     return {1'b0, code[3], 2'b00} + {3'b000, code[2], 1'b0} + {3'b000, code[1], 1'b0} + {4'b0000, code[0]};
   endfunction
+
+  assign sum_w_digits = (4 * SUM_W_DIGITS)'(sum_w);
 
   // Row signs
   always_comb begin
@@ -62,7 +65,7 @@ module dfm_tail_correct
 
       if (j >= OFFSET) begin
         code_s = sum_s[4*(j-OFFSET) +: 4];
-        code_w = sum_w[4*(j-OFFSET) +: 4];
+        code_w = sum_w_digits[4*(j-OFFSET) +: 4];
         total  = total + value_4221(code_s);
         total  = total + value_4221(code_w);
       end else begin

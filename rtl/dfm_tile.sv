@@ -8,8 +8,8 @@ module dfm_tile
   input  logic                        clk,
 
   // west edge
-  input  logic [4*SUM_DIGITS-1:0]     sum_s_in,
-  input  logic [4*SUM_DIGITS-1:0]     sum_w_in,
+  input  logic [SUM_S_BITS-1:0]       sum_s_in,
+  input  logic [SUM_W_BITS-1:0]       sum_w_in,
   input  logic [4*MCAND_DIGITS-1:0]   mcand_in,
   input  logic [4*MCAND_DIGITS-1:0]   mcand3_in,
   input  logic [4*MPLIER_SLOTS-1:0]   mplier_in,
@@ -25,8 +25,8 @@ module dfm_tile
   input  logic [3:0]                  scan_in,
 
   // east edge
-  output logic [4*SUM_DIGITS-1:0]     sum_s_out,
-  output logic [4*SUM_DIGITS-1:0]     sum_w_out,
+  output logic [SUM_S_BITS-1:0]       sum_s_out,
+  output logic [SUM_W_BITS-1:0]       sum_w_out,
   output logic [4*MCAND_DIGITS-1:0]   mcand_out,
   output logic [4*MCAND_DIGITS-1:0]   mcand3_out,
   output logic [4*MPLIER_SLOTS-1:0]   mplier_out,
@@ -257,8 +257,8 @@ module dfm_tile
   side_t side_second;
 
   always_ff @(posedge clk_second) begin
-    sum_s_out        <= final_sum[FRAME_W-1:LOW_W];
-    sum_w_out        <= final_carry[FRAME_W-1:LOW_W];
+    sum_s_out        <= final_sum[LOW_W +: SUM_S_BITS];
+    sum_w_out        <= final_carry[LOW_W +: SUM_W_BITS];
     mcand_out        <= mcand_first;
     mcand3_out       <= mcand3_first;
     mplier_out       <= {mplier_first[LOW_W-1:0], mplier_first[4*MPLIER_SLOTS-1:LOW_W]};

@@ -23,8 +23,8 @@ module array_bench;
   logic [PASS_WEST_W-1:0] pass_west_stimulus;
 
   // unit 0 is the front, unit t+1 is tile t
-  logic [4*SUM_DIGITS-1:0]     sum_s        [UNITS];
-  logic [4*SUM_DIGITS-1:0]     sum_w        [UNITS];
+  logic [SUM_S_BITS-1:0]       sum_s        [UNITS];
+  logic [SUM_W_BITS-1:0]       sum_w        [UNITS];
   logic [4*MCAND_DIGITS-1:0]   mcand        [UNITS];
   logic [4*MCAND_DIGITS-1:0]   mcand3       [UNITS];
   logic [4*MPLIER_SLOTS-1:0]   mplier       [UNITS];

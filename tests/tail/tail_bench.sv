@@ -8,11 +8,10 @@ module tail_bench;
   // ---------------------------------------------------------------------------
   // Vector layout, most significant field first
   // ---------------------------------------------------------------------------
-  localparam int SUM_W      = 4 * SUM_DIGITS;
   localparam int MCAND_W    = 4 * MCAND_DIGITS;
   localparam int MPLIER_W   = 4 * MPLIER_SLOTS;
   localparam int RETIRED_W  = 4 * RETIRED_DIGITS;
-  localparam int VECTOR_W   = 2 * SUM_W + MCAND_W + MPLIER_W + RETIRED_W + 1 + SIDE_W + 128 + 4;
+  localparam int VECTOR_W   = SUM_S_BITS + SUM_W_BITS + MCAND_W + MPLIER_W + RETIRED_W + 1 + SIDE_W + 128 + 4;
   localparam int MAX_CASES  = 200000;
   localparam int LATENCY    = 5;
   localparam int MAX_REPORT = 10;
@@ -23,8 +22,8 @@ module tail_bench;
   logic                  reset_in;
   logic                  scan_en;
   logic                  gate_force;
-  logic [SUM_W-1:0]      sum_s_in;
-  logic [SUM_W-1:0]      sum_w_in;
+  logic [SUM_S_BITS-1:0] sum_s_in;
+  logic [SUM_W_BITS-1:0] sum_w_in;
   logic [MCAND_W-1:0]    mcand_in;
   logic [MPLIER_W-1:0]   mplier_in;
   logic [RETIRED_W-1:0]  retired_in;

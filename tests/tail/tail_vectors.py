@@ -20,7 +20,10 @@ import dfm_model as model
 
 TILES        = 8
 ROWS         = 35
-SUM_DIGITS   = 36
+SUM_S_DIGITS = 34
+SUM_W_DIGITS = 34
+SUM_S_BITS   = 4 * SUM_S_DIGITS
+SUM_W_BITS   = 4 * SUM_W_DIGITS - 2
 MCAND_DIGITS = 35
 BIAS_POINT   = 35
 SIDE_W       = 42
@@ -317,10 +320,14 @@ def digits_of(value, count):
     return [value // 10 ** k % 10 for k in range(count)]
 
 
-def bus_4221(value, count):
+def bus_4221(value, count, top_bits=4):
+    assert value < 10 ** count
     word = 0
     for k, digit in enumerate(digits_of(value, count)):
-        word |= random.choice(CODES_4221[digit]) << (4 * k)
+        codes = CODES_4221[digit]
+        if k == count - 1:
+            codes = [code for code in codes if code < 1 << top_bits]
+        word |= random.choice(codes) << (4 * k)
     return word
 
 
@@ -362,9 +369,11 @@ def row_signs(multiplier):
 
 
 def split_sum(total):
-    """Two 36-digit words whose sum is total."""
-    limit = 10 ** SUM_DIGITS - 1
-    low, high = max(0, total - limit), min(total, limit)
+    """Sum word and carry word whose sum is total, with the top carry digit at most 3."""
+    limit_s = 10 ** SUM_S_DIGITS - 1
+    limit_w = 4 * 10 ** (SUM_W_DIGITS - 1) - 1
+    assert total <= limit_s + limit_w
+    low, high = max(0, total - limit_w), min(total, limit_s)
     choice = random.randrange(4)
     if choice == 0:
         first = high
@@ -374,7 +383,7 @@ def split_sum(total):
         first = random.randint(low, high)
     else:
         first = min(high, max(low, sum(random.randint(0, digit) * 10 ** k
-                                       for k, digit in enumerate(digits_of(total, SUM_DIGITS)))))
+                                       for k, digit in enumerate(digits_of(total, SUM_S_DIGITS)))))
     return first, total - first
 
 
@@ -430,8 +439,8 @@ def tail_inputs(sizing, a, b, rm, tag):
         side = side << width | (value & ((1 << width) - 1))
 
     return {
-        "sum_s":        bus_4221(sum_s, SUM_DIGITS),
-        "sum_w":        bus_4221(sum_w, SUM_DIGITS),
+        "sum_s":        bus_4221(sum_s, SUM_S_DIGITS),
+        "sum_w":        bus_4221(sum_w, SUM_W_DIGITS, top_bits=SUM_W_BITS - 4 * (SUM_W_DIGITS - 1)),
         "mcand":        mcand,
         "mplier":       mplier,
         "retired":      bus_8421(retired, sizing.retired_digits),
@@ -449,8 +458,8 @@ def bus_product(sizing, inputs):
             total += sum(weight for bit, weight in enumerate(weights) if code >> bit & 1) * 10 ** k
         return total
 
-    sum_s   = value(inputs["sum_s"], SUM_DIGITS, (1, 2, 2, 4))
-    sum_w   = value(inputs["sum_w"], SUM_DIGITS, (1, 2, 2, 4))
+    sum_s   = value(inputs["sum_s"], SUM_S_DIGITS, (1, 2, 2, 4))
+    sum_w   = value(inputs["sum_w"], SUM_W_DIGITS, (1, 2, 2, 4))
     retired = value(inputs["retired"], sizing.retired_digits, (1, 2, 4, 8))
     side    = inputs["side"]
     signs   = [side >> row & 1 for row in range(sizing.head_rows)]
@@ -466,8 +475,8 @@ def bus_product(sizing, inputs):
 
 def pack(sizing, inputs, value, flags):
     layout = [
-        (4 * SUM_DIGITS,            inputs["sum_s"]),
-        (4 * SUM_DIGITS,            inputs["sum_w"]),
+        (SUM_S_BITS,                inputs["sum_s"]),
+        (SUM_W_BITS,                inputs["sum_w"]),
         (4 * MCAND_DIGITS,          inputs["mcand"]),
         (4 * sizing.mplier_slots,   inputs["mplier"]),
         (4 * sizing.retired_digits, inputs["retired"]),
