@@ -11,6 +11,10 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 # Scan shift is off, so every clock gate follows its functional enable
 set_case_analysis 0 [get_ports scan_en]
 
+# The tile's timing view has no function, so the constant stops at its
+# scan_en feed-through: hold the feed-through outputs at 0 too
+set_case_analysis 0 [get_pins u_tile*/scan_en_out]
+
 source [file join [file dirname [info script]] dfm_common.sdc]
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,78 @@
+# =============================================================================
+# setup.tcl : dfm top settings, libraries and parasitics
+# =============================================================================
+
+set flow_dir  $::env(FLOW_DIR)
+set build_dir $::env(BUILD_DIR)
+set sdc_file  $::env(SDC_FILE)
+set tile_dir  $::env(TILE_VIEWS)
+set sram_dir  $::env(SRAM_VIEWS)
+
+source $flow_dir/lib/libraries.tcl
+source $flow_dir/lib/parasitics.tcl
+source $flow_dir/lib/checks.tcl
+source $flow_dir/lib/reports.tcl
+source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/session.tcl
+source $flow_dir/lib/pins.tcl
+
+set_thread_count $::env(THREADS)
+
+# -----------------------------------------------------------------------------
+# Floorplan targets
+# -----------------------------------------------------------------------------
+set design            dfm
+set utilization       0.54
+set tile_channel      5.0
+set south_channel_min 6.0
+set north_margin_min  2.0
+set plain_channel_max 10.0
+set edge_margin       1.08
+set core_margin_x     0.54
+set core_margin_y     0.27
+set sram_halo         1.0
+set sram_gap          0.54
+set column_gap        6.0
+set pin_length        0.24
+set side_pin_layer    M6
+set north_pin_layer   M5
+set clock_layer       M5
+set clock_corner_gap  2.0
+
+# Instances of the east end; every other unit of the top belongs to the west
+set east_units {u_tail u_result_buffer u_east_reset u_rb_sram*}
+
+# Synthesis keeps each dfm_sync as an instance, and its two flops stay off
+# the scan chains
+set synchronizer_flops {*_sync/*}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+set m5_strap      {width 0.120 spacing 0.072 pitch 5.400 offset 2.700}
+set m6_strap      {width 0.288 spacing 0.096 pitch 5.400 offset 2.700}
+set m7_strap      {width 0.544 spacing 0.512 pitch 10.800 offset 5.400}
+set sram_m5_strap {width 0.120 spacing 0.072 pitch 2.160 offset 1.080}
+set strap_clearance 0.100
+
+# -----------------------------------------------------------------------------
+# Routing and placement
+# -----------------------------------------------------------------------------
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set placement_density 0.60
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+set sram_master fakeregfile_128x64
+set tile_master dfm_tile
+set macro_lefs  [list [sram_lef_file] $tile_dir/dfm_tile.lef]
+
+# Tile views come from the placed tile, one corner a session, so figures
+# that rest on them are estimates. Each corner has its own copy of the
+# SRAM's typical view.
+proc macro_views {corner} {
+  global tile_dir sram_dir
+  return [list $sram_dir/fakeregfile_128x64_$corner.lib $tile_dir/dfm_tile_$corner.lib]
+}
