@@ -344,23 +344,21 @@ lost with the rest of STATUS.
 
 The outcome wherever two requests meet on one resource is given below.
 
-==================================== ========================================================
-Case                                 Outcome
-==================================== ========================================================
-buffer SRAM read and write of one    cannot occur: an entry is read at the earliest one edge
-entry at one edge                    after it is written, and written again only after it
-                                     was read
-STATUS error set and W1C clear of    the bit stays set
-the same bit in one cycle
-ring packet at a ring reset          forwarded as in reset if sampled at or before the
-                                     second edge after ``ring_rst_n`` rises, else executed
-operand in the first cycle after a   accepted at the first edge at which ``op_ready`` is high
-core reset                           (the 35th after ``rst_n`` rises)
-operand while ``op_ready`` is low    not accepted; the source holds it
-core reset during a parity report    the ring records the reported index or nothing
-two errors of one buffer in one      one report; the sticky bit is set once
-report interval
-==================================== ========================================================
+============================================== ==========================================================
+Case                                           Outcome
+============================================== ==========================================================
+buffer SRAM read and write of one entry        cannot occur: an entry is read one edge after it is
+                                               written at the earliest, and written again only after
+                                               it was read
+STATUS error set and W1C clear in one cycle    the bit stays set
+ring packet at a ring reset                    forwarded as in reset if sampled at or before the second
+                                               edge after ``ring_rst_n`` rises, else executed
+operand in the first cycle after a core reset  accepted at the first edge at which ``op_ready`` is high
+                                               (the 35th after ``rst_n`` rises)
+operand while ``op_ready`` is low              not accepted; the source holds it
+core reset during a parity report              the ring records the reported index or nothing
+two errors of one buffer in one report         one report; the sticky bit is set once
+============================================== ==========================================================
 
 9. Test and Clock Gating
 ========================

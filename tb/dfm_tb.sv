@@ -805,54 +805,70 @@ module dfm_tb;
     expect_ready_always = 1'b0;
   endtask
 
-  // R4: race of an operand-buffer error against a W1C clear, swept in clk steps
-  task automatic race_error_and_clear(input int first_vector, input int held_entry);
+  // R4: race of a parity error of one buffer against a W1C clear of its
+  // sticky bit, swept in clk steps. held is the STATUS left after a clear.
+  task automatic race_error_and_clear(input int first_vector, input bit result_side,
+                                      inout logic [31:0] held);
     localparam int TRIALS = 34;
+    localparam int READS  = 24;
+    logic [31:0] inject;
+    logic [31:0] error_bit;
+    logic [31:0] buffer_bit;
+    string       name;
     logic [47:0] clear_request;
     logic [31:0] value;
     logic [31:0] clear_value;
+    logic [31:0] recorded;
     int          record_edge;
     int          transfer_edge;
     int          outcome [TRIALS];
     real         delay [TRIALS];
     int          entry [TRIALS];
-    int          previous_entry;
+    logic [31:0] previous;
     int          seen [3];
+    real         first_same;
+    real         last_same;
     realtime     reference;
 
-    write_ctrl(CTRL_RESET | OBINJ);
+    inject     = result_side ? RBINJ : OBINJ;
+    error_bit  = result_side ? RBERR : OBERR;
+    buffer_bit = result_side ? FIRSTBUF : 32'h0;
+    name       = result_side ? "result-buffer" : "operand-buffer";
+
+    write_ctrl(CTRL_RESET | inject);
     drive_vectors(first_vector, first_vector, 100, 100);
-    ring_write(ADDRESS_STATUS, OBERR | RBERR, held_entry << 8);
+    ring_write(ADDRESS_STATUS, OBERR | RBERR, held);
 
     // calibration: a read in every ring cycle after the error
     @(ring_done);
     ring_responses.delete();
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < READS; i++) begin
       logic [47:0] request;
       request = packet(0, 0, 0, ADDRESS_STATUS, garbage());
       ring_push(request, answer(request, 32'h0), HEADER_MASK);
     end
     vector_end = next_vector + 1;
     wait_transfer(8, transfer_edge);
-    ring_wait(24);
+    ring_wait(READS);
     record_edge = -1;
-    for (int i = 0; i < 24; i++)
-      if (record_edge < 0 && ring_responses[i][0])
+    for (int i = 0; i < READS; i++)
+      if (record_edge < 0 && (ring_responses[i][31:0] & error_bit) != 0)
         record_edge = i + 1;
     if (record_edge < 0)
-      fail("operand-buffer error not recorded within 24 ring cycles");
-    $display("race: error first read as recorded at ring edge %0d after the operand", record_edge);
-    previous_entry = last_transfer_entry;
+      fail($sformatf("%s error not recorded within %0d ring cycles", name, READS));
+    $display("race: %s error first read as recorded at ring edge %0d after the operand", name,
+             record_edge);
+    previous = buffer_bit | last_transfer_entry << 8;
     repeat (10) @(ring_done);
 
     // the clear is sampled three ring edges after the calibrated record, and
     // the trials move the error over six ring cycles around it
     seen = '{0, 0, 0};
     for (int trial = 0; trial < TRIALS; trial++) begin
-      ring_write(ADDRESS_STATUS, OBERR | RBERR, previous_entry << 8);
+      ring_write(ADDRESS_STATUS, OBERR | RBERR, previous);
       @(ring_done);
       reference     = $realtime;
-      clear_request = packet(0, 1, 0, ADDRESS_STATUS, OBERR);
+      clear_request = packet(0, 1, 0, ADDRESS_STATUS, error_bit);
       ring_responses.delete();
       ring_bubbles(record_edge + 2);
       ring_push(clear_request, answer(clear_request, 32'h0), HEADER_MASK);
@@ -861,35 +877,36 @@ module dfm_tb;
       wait_transfer(8, transfer_edge);
       delay[trial] = $realtime - reference;
       entry[trial] = last_transfer_entry;
+      recorded     = buffer_bit | entry[trial] << 8;
       ring_wait(1);
       clear_value = ring_responses[0][31:0];
       repeat (10) @(ring_done);
       ring_read(ADDRESS_STATUS, value);
 
-      if (clear_value[0] && value[0])
+      if ((clear_value & error_bit) != 0 && (value & error_bit) != 0)
         outcome[trial] = 1;
-      else if (!clear_value[0] && !value[0])
+      else if ((clear_value & error_bit) == 0 && (value & error_bit) == 0)
         outcome[trial] = 0;
-      else if (!clear_value[0] && value[0])
+      else if ((clear_value & error_bit) == 0 && (value & error_bit) != 0)
         outcome[trial] = 2;
       else
-        fail($sformatf("race trial %0d: clear answered %h with OBERR set, a later read %h without",
-                       trial, clear_value, value));
+        fail($sformatf("race trial %0d: clear answered %h with the %s bit set, a later read %h without",
+                       trial, clear_value, name, value));
 
-      if ((value & ~OBERR) !== 32'(entry[trial] << 8))
-        fail($sformatf("race trial %0d: STATUS %h, expected FIRSTIDX %0d and FIRSTBUF 0", trial,
-                       value, entry[trial]));
-      if (outcome[trial] == 1 && clear_value !== (OBERR | entry[trial] << 8))
+      if ((value & ~error_bit) !== recorded)
+        fail($sformatf("race trial %0d: STATUS %h, expected FIRSTIDX and FIRSTBUF %h", trial,
+                       value, recorded));
+      if (outcome[trial] == 1 && clear_value !== (error_bit | recorded))
         fail($sformatf("race trial %0d: clear answered %h, expected %h", trial, clear_value,
-                       OBERR | entry[trial] << 8));
-      if (outcome[trial] == 0 && clear_value !== 32'(entry[trial] << 8))
+                       error_bit | recorded));
+      if (outcome[trial] == 0 && clear_value !== recorded)
         fail($sformatf("race trial %0d: clear answered %h, expected %h", trial, clear_value,
-                       entry[trial] << 8));
-      if (outcome[trial] == 2 && clear_value !== 32'(previous_entry << 8))
+                       recorded));
+      if (outcome[trial] == 2 && clear_value !== previous)
         fail($sformatf("race trial %0d: clear answered %h, expected %h", trial, clear_value,
-                       previous_entry << 8));
+                       previous));
       seen[outcome[trial]] = seen[outcome[trial]] + 1;
-      previous_entry = entry[trial];
+      previous = recorded;
     end
 
     // outcomes must follow the error's arrival time
@@ -898,12 +915,29 @@ module dfm_tb;
         if (delay[i] < delay[j] && outcome[i] > outcome[j])
           fail($sformatf("race: error at %0.3f ns gave outcome %0d, error at %0.3f ns gave %0d",
                          delay[i], outcome[i], delay[j], outcome[j]));
-    $display("race: %0d cleared, %0d set and cleared in one cycle, %0d set after the clear",
-             seen[0], seen[1], seen[2]);
+    $display("race: %s, %0d cleared, %0d set and cleared in one cycle, %0d set after the clear",
+             name, seen[0], seen[1], seen[2]);
     if (seen[0] == 0 || seen[1] == 0 || seen[2] == 0)
       fail("race sweep did not reach all three orders of error and clear");
+
+    // An error is recorded at one ring edge, so only the errors that reach
+    // the node within one ring cycle can meet the clear.
+    first_same = -1.0;
+    last_same  = -1.0;
+    for (int i = 0; i < TRIALS; i++)
+      if (outcome[i] == 1) begin
+        if (first_same < 0.0 || delay[i] < first_same)
+          first_same = delay[i];
+        if (delay[i] > last_same)
+          last_same = delay[i];
+      end
+    if (last_same - first_same >= RING_PERIOD_NS)
+      fail($sformatf("race: errors from %0.3f to %0.3f ns all met the clear, more than one ring cycle",
+                     first_same, last_same));
+
     write_ctrl(CTRL_RESET);
-    ring_write(ADDRESS_STATUS, OBERR | RBERR, previous_entry << 8);
+    ring_write(ADDRESS_STATUS, OBERR | RBERR, previous);
+    held = previous;
   endtask
 
   task automatic test_parity();
@@ -927,17 +961,19 @@ module dfm_tb;
     request = packet(1, 0, 0, ADDRESS_CTRL, garbage());
     ring_access(request, request, FULL_MASK, request);
 
-    // wrap the buffers past entry 127 with checks on and no errors
-    drive_vectors(2600, 2730, 100, 100);
+    // wrap the buffers past entry 127 with checks on and no errors. The two
+    // bursts of errors below then start at entries 85 and 42, so that every
+    // bit of FIRSTIDX is seen both high and low for each buffer.
+    drive_vectors(2600, 2811, 100, 100);
     drain(1000);
     ring_check(ADDRESS_STATUS, 32'h0);
 
     // injected errors with the matching check off are not recorded
     write_ctrl(OBINJ | RBCHK);
-    drive_vectors(2730, 2731, 100, 100);
+    drive_vectors(2811, 2812, 100, 100);
     drain(200);
     write_ctrl(RBINJ | OBCHK);
-    drive_vectors(2731, 2732, 100, 100);
+    drive_vectors(2812, 2813, 100, 100);
     drain(200);
     write_ctrl(CTRL_RESET);
     repeat (12) @(ring_done);
@@ -945,9 +981,11 @@ module dfm_tb;
 
     // operand-buffer errors in five consecutive entries: one record, first index
     write_ctrl(CTRL_RESET | OBINJ);
-    drive_vectors(2732, 2737, 100, 100);
+    drive_vectors(2813, 2818, 100, 100);
     wait_transfer(8, transfer_edge);
     entry = last_transfer_entry;
+    if (entry != 85)
+      fail($sformatf("operand-buffer burst starts at entry %0d, expected 85", entry));
     drain(200);
     write_ctrl(CTRL_RESET);
     check_status_settles(OBERR | entry << 8, OBERR);
@@ -957,11 +995,19 @@ module dfm_tb;
     ring_write(ADDRESS_STATUS, OBERR, entry << 8);
     ring_check(ADDRESS_STATUS, entry << 8);
 
-    // result-buffer error while both sticky bits are clear
+    // error-free traffic up to entry 42
+    drive_vectors(2818, 2898, 100, 100);
+    drain(400);
+    ring_check(ADDRESS_STATUS, entry << 8);
+
+    // result-buffer errors in five entries read back to back, while both
+    // sticky bits are clear: one record, first index
     write_ctrl(CTRL_RESET | RBINJ);
-    drive_vectors(2737, 2738, 100, 100);
+    drive_vectors(2898, 2903, 100, 100);
     wait_transfer(8, transfer_edge);
     entry = last_transfer_entry;
+    if (entry != 42)
+      fail($sformatf("result-buffer burst starts at entry %0d, expected 42", entry));
     drain(200);
     write_ctrl(CTRL_RESET);
     check_status_settles(FIRSTBUF | RBERR | entry << 8, RBERR);
@@ -969,7 +1015,7 @@ module dfm_tb;
     // both errors: the operand buffer reports first and loads FIRSTIDX
     ring_write(ADDRESS_STATUS, RBERR, FIRSTBUF | entry << 8);
     write_ctrl(CTRL_RESET | OBINJ | RBINJ);
-    drive_vectors(2738, 2739, 100, 100);
+    drive_vectors(2903, 2904, 100, 100);
     wait_transfer(8, transfer_edge);
     entry = last_transfer_entry;
     drain(200);
@@ -988,7 +1034,7 @@ module dfm_tb;
 
     // a clear followed at once by a read
     write_ctrl(CTRL_RESET | OBINJ);
-    drive_vectors(2739, 2740, 100, 100);
+    drive_vectors(2904, 2905, 100, 100);
     wait_transfer(8, transfer_edge);
     entry = last_transfer_entry;
     drain(200);
@@ -1003,13 +1049,13 @@ module dfm_tb;
 
     // error recorded, then core reset alone, then ring reset alone
     write_ctrl(CTRL_RESET | OBINJ);
-    drive_vectors(2740, 2741, 100, 100);
+    drive_vectors(2905, 2906, 100, 100);
     wait_transfer(8, transfer_edge);
     entry = last_transfer_entry;
     drain(200);
     write_ctrl(CTRL_RESET | GATEOVR);
     check_status_settles(OBERR | entry << 8, OBERR);
-    drive_vectors(2741, 2800, 100, 70);
+    drive_vectors(2906, 2965, 100, 70);
     wait_edges(20);
     assert_core_reset(0.35);
     wait_edges(3);
@@ -1018,7 +1064,7 @@ module dfm_tb;
     drain(1000);
     ring_check(ADDRESS_STATUS, OBERR | entry << 8);
     ring_check(ADDRESS_CTRL, CTRL_RESET | GATEOVR);
-    drive_vectors(2800, 2860, 100, 100);
+    drive_vectors(2965, 3025, 100, 100);
     wait_edges(10);
     assert_ring_reset();
     repeat (3) @(ring_done);
@@ -1029,7 +1075,7 @@ module dfm_tb;
 
     // error racing a core reset: the reported index or nothing
     write_ctrl(CTRL_RESET | OBINJ);
-    drive_vectors(2860, 2861, 100, 100);
+    drive_vectors(3025, 3026, 100, 100);
     wait_transfer(8, transfer_edge);
     entry = last_transfer_entry;
     wait_edges(3);
@@ -1047,7 +1093,7 @@ module dfm_tb;
 
     // the report handshake is idle again after the core reset
     write_ctrl(CTRL_RESET | OBINJ);
-    drive_vectors(2861, 2862, 100, 100);
+    drive_vectors(3026, 3027, 100, 100);
     wait_transfer(8, transfer_edge);
     entry = last_transfer_entry;
     drain(200);
@@ -1057,7 +1103,7 @@ module dfm_tb;
 
     // report in progress when a ring reset comes: recorded after it
     write_ctrl(CTRL_RESET | OBINJ);
-    drive_vectors(2862, 2863, 100, 100);
+    drive_vectors(3027, 3028, 100, 100);
     wait_transfer(8, transfer_edge);
     entry = last_transfer_entry;
     wait_edges(6);
@@ -1072,14 +1118,16 @@ module dfm_tb;
     // the report handshake is idle again after the ring reset
     ring_write(ADDRESS_STATUS, OBERR, entry << 8);
     write_ctrl(CTRL_RESET | OBINJ);
-    drive_vectors(2863, 2864, 100, 100);
+    drive_vectors(3028, 3029, 100, 100);
     wait_transfer(8, transfer_edge);
     entry = last_transfer_entry;
     drain(200);
     write_ctrl(CTRL_RESET);
     check_status_settles(OBERR | entry << 8, OBERR);
 
-    race_error_and_clear(2864, entry);
+    value = entry << 8;
+    race_error_and_clear(3029, 1'b0, value);
+    race_error_and_clear(3064, 1'b1, value);
     drain(400);
   endtask
 

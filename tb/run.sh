@@ -10,6 +10,7 @@ export TMPDIR=/tmp
 TESTS_ALL="special random backpressure core_reset ring_reset parity gate_override workload"
 TESTS="${*:-$TESTS_ALL}"
 PERIOD_NS=0.943
+THREADS="${THREADS:-2}"
 BUILD=build/bench
 OBJECT=$BUILD/obj
 
@@ -40,7 +41,7 @@ SOURCES="$SOURCES tb/models/fakeregfile_128x64.sv $CLOCK_GATE tb/dfm_tb.sv"
 # build
 start=$(date +%s.%N)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-       --top-module dfm_tb -Mdir "$OBJECT" -o dfm_tb -j 4 $SOURCES > "$BUILD/build.log" 2>&1; then
+       --top-module dfm_tb -Mdir "$OBJECT" -o dfm_tb -j "$THREADS" $SOURCES > "$BUILD/build.log" 2>&1; then
   grep -m 20 '%Error' "$BUILD/build.log"
   echo "build: FAIL (see $BUILD/build.log)"
   exit 1

@@ -21,7 +21,8 @@ RANDOM_COUNT   = 4000
 WORKLOAD_COUNT = 2000
 
 DIRECTIONS = range(5)
-FULL       = 10 ** model.PRECISION
+PRECISION  = model.PRECISION
+FULL       = 10 ** PRECISION
 EMIN       = model.EMIN
 EMAX       = model.EMAX
 ETINY      = model.ETINY
@@ -271,6 +272,36 @@ def special_cases():
         cases.append((finite(0, -40, (rng.randrange(10 ** 33, FULL) | 1)), finite(0, 5, 5 * 10 ** 33), rm))
         cases.append((finite(1, 3000, FULL - 1), finite(0, 3145, 9), rm))
         cases.append((finite(0, LOWEST, 1), finite(0, -1, 5), rm))
+
+    # rounding up 34 nines carries out of the top digit
+    def nines_on_top(x, y):
+        text = str(x * y)
+        return len(text) > PRECISION and text[:PRECISION] == "9" * PRECISION and text[-1] != "0"
+
+    carry_pairs = []
+    for x in range(11, 100):
+        y = (10 ** (PRECISION + 1) - 1) // x
+        if nines_on_top(x, y) and len(carry_pairs) < 4:
+            carry_pairs.append((x, y))
+    while len(carry_pairs) < 16:
+        digits = rng.randrange(3, PRECISION + 1)
+        x = digits_of(digits, rng)
+        y = (10 ** (digits + PRECISION - 1) - 1) // x
+        if y < FULL and nines_on_top(x, y):
+            carry_pairs.append((x, y))
+    for x, y in carry_pairs[:8]:
+        every(finite(rng.randrange(2), rng.randrange(-40, 10), x),
+              finite(rng.randrange(2), rng.randrange(-40, 10), y))
+    for x, y in carry_pairs:
+        dropped = len(str(x * y)) - PRECISION
+        for kept_exponent in (ETOP, ETOP - 1, ETINY, ETINY - 1):
+            exponent_sum = kept_exponent - dropped
+            ex = fit_exponent(exponent_sum // 2)
+            ey = fit_exponent(exponent_sum - ex)
+            if ex + ey != exponent_sum:
+                continue
+            every(finite(rng.randrange(2), ex, x), finite(rng.randrange(2), ey, y),
+                  (rng.randrange(5), rng.randrange(5)))
 
     return cases
 
