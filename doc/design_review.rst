@@ -6,8 +6,9 @@ The plan was reviewed before design work, against the requirements alone.
 Concrete cases were worked through it step by step: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the hazards of the design itself. Only faults
-shown by a failing case are listed. Items R15 and R16 come from the same
-review of two later changes of the architecture.
+shown by a failing case are listed. Items R15 to R20 come from the same
+review of later changes of the architecture, each with its failing case or
+its reason.
 
 The table below gives each fault with its severity, the fix now in the
 specification (``doc/spec.rst``) and the interface specification
@@ -31,9 +32,9 @@ covers it. Bench runs are named by their argument ``+test=NAME``.
        Y = 10\ :sup:`18` - 3 have a product of 35 digits, which a window set
        for 34 digits rounds to ...0000 where roundTiesToEven gives ...0001.
      - high
-     - The tail forms the window, the injection and the add for both
-       lengths and selects on the actual leading digit, which also sets the
-       round digit, sticky bit, inexact flag and exponent.
+     - The tail rounds for both lengths and selects on the actual leading
+       digit, which also sets the round digit, sticky bit, inexact flag and
+       exponent. R17 replaces the injection by rounding after the add.
      - ``+test=special`` with these operands and with full-length products
        of 67 and 68 digits in every rounding direction.
        ``model/check_model.py`` on the same cases.
@@ -44,8 +45,9 @@ covers it. Bench runs are named by their argument ``+test=NAME``.
        5X reach 5.56 x 10\ :sup:`37`, which needs 39 digits in a signed
        frame.
      - high
-     - The tile frame is 36 + ``PP_PER_TILE`` digits (40) and the head
-       frame 39 digits. The running-sum bus stays at 36 digits.
+     - The tile frame is 36 + ``PP_PER_TILE`` digits and the head frame
+       36 + ``HEAD_ROWS`` digits. R18 narrows the running-sum bus to its
+       proven widths.
      - ``model/array_model.py`` on extreme operands (all nines, all fives,
        alternating signs) at both sizes, before the RTL. The same vectors
        in ``+test=special``.
@@ -55,8 +57,9 @@ covers it. Bench runs are named by their argument ``+test=NAME``.
        10\ :sup:`36` down into the product.
      - high
      - Every row is biased to be non-negative (its ten's complement adds
-       10\ :sup:`35`). The row signs travel east in the used multiplier
-       slots, and the tail subtracts them at digit 35.
+       10\ :sup:`35`). All hot ones enter in the head as one word of row
+       signs. The row signs travel east in the used multiplier slots, and
+       the tail subtracts them at digit 35.
      - ``model/array_model.py``, which checks every row, frame and bus
        value for range. ``+test=special`` and ``+test=random`` with many
        negative recoded digits.
@@ -117,7 +120,8 @@ covers it. Bench runs are named by their argument ``+test=NAME``.
      - The bands along the row became plain channels (6 um south for the
        clock trunk, 2 um north). Signals that cross the row travel through
        the tiles on ``pass_east`` and ``pass_west``. The end regions are
-       sized at 54%, and the die shrank to about 495 x 116 um.
+       sized at 54%, and the die shrank to about 495 x 116 um. R20 gives
+       the die as built.
      - The floorplan check script in CI (utilization of the top regions).
        The utilization script on the placed top.
    * - R10
@@ -188,6 +192,70 @@ covers it. Bench runs are named by their argument ``+test=NAME``.
        is cleared. A core reset during a report records the reported index
        or nothing.
      - ``+test=core_reset`` and ``+test=parity``.
+   * - R17
+     - Later change of the rounding. Injection rounding places the rounding
+       constant at the round digit of each length before the leading digit
+       is known, so it needs a compound add of 36 digits over the
+       carry-save upper part for both lengths, and a subnormal window that
+       starts inside that part needs the carry of the carry-save digits
+       below it computed on the side. The retired digits already arrive in
+       plain BCD, so none of this is needed once the upper part is added
+       first.
+     - none (simplification)
+     - The tail adds first and rounds after. T1 corrects the upper part for
+       the row signs as a digit word and a carry word. T2 adds them in 33
+       digits, since the upper part is below 10\ :sup:`33` when
+       P < 10\ :sup:`68`, with the exponent unit for both lengths in
+       parallel. T3 takes a 36-digit window and the sticky bit from the
+       plain 68-digit product. T4 chooses the length on the leading digit
+       and rounds up by one through a prefix tree of nines. T5 substitutes
+       special results and encodes DPD. A rounding carry out of 34 nines
+       occurs only for the shorter length. The function and the stage count
+       are unchanged.
+     - ``tests/tail/run_tail_bench.sh``, 60,000 cases for each value of
+       ``PP_PER_TILE``. ``+test=special`` and ``+test=random``.
+   * - R18
+     - Later change of the running-sum buses. At 36 digits each, the top
+       8 bits of ``sum_s`` and 10 bits of ``sum_w`` leaving every tile were
+       constant 0. In the top they fed 126 unconstrained inputs of tiles 1
+       to 7, which the early sign-off run of the top reported.
+     - medium
+     - The buses keep the widths that ``model/array_model.py`` proves: the
+       sum word 34 digits (136 bits), and the carry word 33 digits and a
+       top digit of two bits (134 bits). The reduction frames keep their
+       36-digit base.
+     - The width proof of ``model/array_model.py``, which fails on a bus
+       that is too narrow or has a bit that never changes.
+       ``tests/array/run_array_bench.py``. Sign-off ``structure`` on the
+       tile.
+   * - R19
+     - Later change of the sizing. The first synthesis with the project
+       flow gave 11,541 cells per tile at ``PP_PER_TILE`` 4 against the
+       21,000 planned (``make tile-synth``), and 25,104 cells for the top's
+       own logic with the head's three rows against 17,000
+       (``make top-synth``).
+     - none (sizing)
+     - ``PP_PER_TILE`` is 5, which gives 13,781 cells per tile, the nearer
+       to the plan, and 19,683 for the top's own logic. The head has no
+       rows and is one register bank, tile 7 sees five zero digits, and
+       ``RETIRED_DIGITS`` is 40. The specification takes the measured
+       figures. No logic was added or removed to reach either size.
+     - ``tests/array/run_array_bench.py`` and
+       ``tests/tail/run_tail_bench.sh`` at ``PP_PER_TILE`` 5. All eight
+       runs of ``tb/run.sh``.
+   * - R20
+     - Later change of the die height. The placed tile is 92.34 um tall, so
+       the tile row with a south channel of 6 um and a north margin of 2 um
+       needs 100.34 um. A column of three SRAMs is 101.95 um tall
+       and needs 104.11 um with its edge margins, so a die sized from the
+       tile row cannot hold it.
+     - high
+     - The SRAM column sets the die height, 104.22 um. The tile row is
+       placed so that the south channel is 9.79 um and the north margin
+       2.09 um, and every plain channel stays within 10 um.
+     - ``flow/check_floorplan.tcl`` on the placed top
+       (``make check-floorplan-top``): its plain-channel item and the
+       utilization items of the two regions.
 
 Two faults were suspected and not shown, and stay open. The first is the
 timing of F4, where the second half of the 3X add and the selection of the

@@ -42,9 +42,12 @@ SRAM wrapper   ``dfm_sram``            ``dfm``      ``fakeregfile_128x64``, eigh
 --------------------
 
 The number of partial products that each tile adds is the parameter
-``PP_PER_TILE`` of ``rtl/dfm_pkg.sv``. It is 4 in this design, and 5 is also
-accepted. The throughput is one multiply per cycle at either value. The
-values that follow from it are given below.
+``PP_PER_TILE`` of ``rtl/dfm_pkg.sv``. It is 5 in this design. The RTL, the
+array model and the unit benches also accept 4, and the throughput is one
+multiply per cycle at either value. The value 5 was chosen on the first
+synthesis with the project flow, because its tile is the nearer to the
+planned size (section 5.1). The values that follow from the parameter are
+given below.
 
 ======================== ================= =================
 Quantity                 ``PP_PER_TILE`` 4 ``PP_PER_TILE`` 5
@@ -53,6 +56,10 @@ Quantity                 ``PP_PER_TILE`` 4 ``PP_PER_TILE`` 5
 ``MPLIER_SLOTS``         32                40
 ``RETIRED_DIGITS``       35                40
 ======================== ================= =================
+
+At ``PP_PER_TILE`` 5 the 35 rows fill tiles 0 to 6, and tile 7 sees five
+zero digits. It adds no row but still shifts the sum and retires five
+digits. The head has no rows and is one register bank.
 
 2. Pipeline
 ===========
@@ -63,8 +70,9 @@ edge given. The result-buffer write follows the read by 27 edges
 (``PIPE_EDGES``), the most that the latency requirement allows, and each tile
 takes exactly two. Stages may be merged where placed timing allows, but the
 count of 27 stays, because the core's completion logic schedules on it. The
-latencies seen at the ports follow from it and are given in section 5 of the
-interface specification.
+design as built keeps the 27 stages of the plan. The latencies seen at the
+ports follow from this count and are given in section 5 of the interface
+specification.
 
 ============ ========= ============== ==================================================
 Stage        Edge      Unit           Work
@@ -77,18 +85,20 @@ F3           3         feeder         leading-zero counts, recoding of Y, 2X, 4X
                                       first half of the 3X add
 F4           4         feeder         second half of the 3X add, selection of the
                                       head's rows
-H1           5         head           lowest ``HEAD_ROWS`` rows and the hot-one word
-                                      added, their digits retired
+H1           5         head           row-sign word entered, lowest ``HEAD_ROWS`` rows
+                                      added and their digits retired
 tile t, 1    6 + 2t    tile t         2X, 4X and 5X built, rows selected, reduction
                                       started
 tile t, 2    7 + 2t    tile t         reduction finished, sum shifted, digits retired
-T1           22        tail           sign vector subtracted, windows for both product
-                                      lengths, subnormal and clamp shifts
-T2           23        tail           rounding injection and carry-lookahead add
-T3           24        tail           selection on the leading digit, round-up
-T4           25        tail           exponent and flags
-T5           26        tail           DPD encode and parity, ``tail_*`` outputs
-write        27        result buffer  SRAM samples the write
+T1           22        tail           upper part corrected for the row signs, NaN
+                                      payload placed
+T2           23        tail           33-digit add, exponents and window shift for
+                                      both product lengths
+T3           24        tail           36-digit window, sticky bit, leading digit
+T4           25        tail           length chosen, round-up, exponent and flags
+T5           26        tail           special results substituted, DPD encode,
+                                      ``tail_*`` outputs
+write        27        result buffer  byte parity formed, SRAM samples the write
 ============ ========= ============== ==================================================
 
 The tiles are numbered 0 to 7 from west to east, so the tile stages occupy
@@ -110,9 +120,11 @@ t(i+1) is 1 where u(i) is 5 or more, and::
     y(i) = u(i) - 10 t(i+1) + t(i)        t(0) = 0,  i = 0 .. 34
 
 Each signed digit depends on two neighbouring BCD digits only, so no carry
-ripples. The multiplier bus carries each digit in a slot of four bits, a sign
-and a 3-bit magnitude, and a digit of magnitude 0 has sign 0. For example,
-Y = 10\ :sup:`34` - 1 recodes to y(0) = -1 and y(34) = +1, with zeros between.
+ripples. The top digit y(34) is the transfer t(34), 0 or 1, and is never
+negative. The multiplier bus carries each digit in a slot of four bits, a
+sign and a 3-bit magnitude, and a digit of magnitude 0 has sign 0. For
+example, Y = 10\ :sup:`34` - 1 recodes to y(0) = -1 and y(34) = +1, with
+zeros between.
 
 3.2 Multiples of the Multiplicand
 ---------------------------------
@@ -134,8 +146,8 @@ bits 4k+3 to 4k. The multiples are formed as follows (same document, part 2,
 Only 3X carries from digit to digit. The bus carries X and 3X, and each tile
 forms 2X, 4X and 5X from X again, which saves 420 pins on each tile edge.
 
-3.3 Biased Rows and the Sign Vector
------------------------------------
+3.3 Biased Rows and the Row Signs
+---------------------------------
 
 A row with a negative digit is entered as its ten's complement in 35 digits.
 The nine's complement of a BCD-4221 word is its bit inversion, because the
@@ -151,9 +163,10 @@ That document reduces signed rows by sign extension (part 2, "Improved Sign
 Extension"), which suits one tree but not a two-word sum that is shifted
 between tiles (finding R3 of the design review, ``doc/design_review.rst``).
 
-The 35 hot ones form one word, with s(i) at digit i, which the head adds
-together with its own rows. Where the head has no rows (``PP_PER_TILE`` 5),
-this word is the ``sum_w`` input of tile 0.
+All 35 hot ones enter in the head as one word of row signs, with s(i) at
+digit i, and none in a free slot of a later row. At ``PP_PER_TILE`` 4 the
+head adds the word to its three rows. At 5 the word is the head's carry-word
+output, which it fits because s(34) is always 0.
 
 The biases add up to 10\ :sup:`35` S, where S is the sign vector::
 
@@ -165,21 +178,20 @@ because each tile moves the slots it has used to the top of the bus
 (section 4.2). After tile 7 the bus is back in its first order, and bit
 4k+3 is the sign of row ``HEAD_ROWS`` + k.
 
-3.4 Frame Widths
-----------------
+3.4 Frame and Bus Widths
+------------------------
 
 The running sum at every tile edge is the sum of the rows already added,
 each below 10\ :sup:`35`, divided by 10\ :sup:`m` after m digits were
-retired. It is therefore below 10\ :sup:`35`/9 < 1.12 x 10\ :sup:`34`, which
-has 35 digits, and the 36-digit bus has one digit to spare. A tile adds
-``PP_PER_TILE`` rows at digit offsets 0 to ``PP_PER_TILE`` - 1 to this sum,
-and the head adds its three rows and the hot-one word. The worst values
-before the shift are given below.
+retired. It is therefore below 10\ :sup:`35`/9 < 1.12 x 10\ :sup:`34`. A
+tile adds ``PP_PER_TILE`` rows at digit offsets 0 to ``PP_PER_TILE`` - 1 to
+this sum, and the head at ``PP_PER_TILE`` 4 adds its three rows and the
+row-sign word. The worst values before the shift are given below.
 
 ==================== ====== ===================================== ====== =====
 Unit                 Rows   Largest sum before the shift          Digits Frame
 ==================== ====== ===================================== ====== =====
-head                 3      111 x 10\ :sup:`35` + S
+head, 4 per tile     3      111 x 10\ :sup:`35` + S
                             < 1.12 x 10\ :sup:`37`                38     39
 tile, 4 per tile     4      1111 x 10\ :sup:`35` + 1.12 x
                             10\ :sup:`34` < 1.12 x 10\ :sup:`38`  39     40
@@ -187,37 +199,41 @@ tile, 5 per tile     5      11111 x 10\ :sup:`35` + 1.12 x
                             10\ :sup:`34` < 1.12 x 10\ :sup:`39`  40     41
 ==================== ====== ===================================== ====== =====
 
-Each frame is 36 digits plus the number of rows, so that the shift by that
-number leaves exactly the 36-digit bus, and it is one digit wider than its
-worst case. Review finding R2 showed that a 36-digit frame fails. With
-X = Y = 10\ :sup:`34` - 1, tile 7 forms 1000X - 1000, which has 37 digits,
-and four rows of plus or minus 5X at offsets 0 to 3 reach
-5.56 x 10\ :sup:`37`, which a signed ten's-complement frame holds only with
-39 digits. The biased rows remove the sign and raise the worst case to the
-values in the table. ``python3 model/array_model.py`` checks that every frame
-holds its sum and that every bus value is in range, on extreme and random
-operands at both sizes.
+Each frame is 36 digits plus the number of rows, so that 36 digits remain
+after the shift, and it is one digit wider than its worst case. A frame of
+36 digits fails (review finding R2), and the biased rows raise the worst
+case to the values in the table.
+
+The running-sum bus keeps only the bits of the 36 digits that can be set. The
+sum word ``sum_s`` has 34 digits. The carry word ``sum_w`` has 33 digits and
+a top digit of at most 3, which keeps its two low bits. ``python3
+model/array_model.py`` proves these widths for every input. It carries the
+set of codes that each digit can hold through the same adders as the RTL,
+and fails where an output digit can leave the bus, or where a bus bit can
+never change. It also checks that every frame holds its sum and that every
+bus value is in range, on extreme and random operands at both sizes.
 
 3.5 Shift, Retired Digits and Retire Carry
 ------------------------------------------
 
-In its second stage a tile finishes the reduction to two words. Digits
+In its second stage a tile finishes the reduction to two words. At
+``PP_PER_TILE`` 5 the fifth row is registered after its selection and joins
+the reduction in this stage, which balances the two stages. Digits
 ``PP_PER_TILE`` and up of both words leave east as the running sum. The low
 ``PP_PER_TILE`` digits of the two words are added in a short decimal adder,
 which takes BCD-4221 digits and gives BCD-8421 digits, with
 ``retire_carry_in`` at its lowest digit. Its digits are shifted into the top
 of the retired bus, and its carry leaves east on ``retire_carry_out``. The
 carry has the weight of the next tile's lowest retired digit, where it
-enters. The head retires its three digits in the same way, with a carry-in of
-zero.
+enters. At ``PP_PER_TILE`` 4 the head retires its three digits in the same
+way, with a carry-in of zero. At 5 the head retires none, and the carry into
+tile 0 is zero.
 
 The retired digits thus leave the array in plain BCD, and the tail adds only
-the 36-digit upper part. This is the iteration of *Performance Analysis of
-Double Digit Decimal Multiplier on Various FPGA Logic Families*, section 3,
-in which the partial product is shifted by two digits per step and its low
-digits are final. Here it is unrolled into eight tiles of ``PP_PER_TILE``
-digits, and the carry of the retired digits is passed on instead of being
-added into the upper part.
+the upper part. This unrolls the iteration of *Performance Analysis of Double
+Digit Decimal Multiplier on Various FPGA Logic Families*, section 3, whose
+low digits are final after each shift, and passes the carry of the retired
+digits on instead of adding it into the upper part.
 
 3.6 Product Identity
 --------------------
@@ -228,12 +244,13 @@ D = ``RETIRED_DIGITS``, and c the retire carry::
 
     P = R + 10^D (sum_s + sum_w + c) - 10^35 S        0 <= P < 10^68
 
-At ``PP_PER_TILE`` 4, D is 35 and R is the low 35 digits of P. The tail forms
-the upper part U = ``sum_s`` + ``sum_w`` + c - S, which is digits 35 and up of
-P, in its first stage. At ``PP_PER_TILE`` 5, D is 40 and the low five digits
-of S fall on digits 35 to 39 of R, so the subtraction crosses from the upper
-part into the retired digits. The array model checks the identity for every
-operand pair that it runs.
+The low 35 digits of P are the low 35 digits of R. The upper part U, digits
+35 and up of P, is below 10\ :sup:`33` because P < 10\ :sup:`68`, so the
+tail forms it modulo 10\ :sup:`33`. It adds digits 35 to D - 1 of R, the two
+carry-save words and c shifted up by D - 35 digits, and the ten's complement
+of S. At ``PP_PER_TILE`` 5 the low five digits of S fall on retired digits
+35 to 39. The array model checks the identity for every operand pair that
+it runs.
 
 3.7 Product Length and Rounding Window
 --------------------------------------
@@ -247,45 +264,67 @@ but only to within one digit. A nonzero product has 68 - ``lz_sum`` or
 Y = 10\ :sup:`17` + 1 have an exact product of 34 digits where the counts
 allow 35 (review finding R1).
 
-The tail therefore forms the rounding window for both lengths, rounds both,
-and selects on the actual leading digit of P. For a product of L digits the
-window keeps digits L - 34 to L - 1, digit L - 35 is the round digit, and
-every lower digit goes into the sticky bit. A product of 34 digits or fewer
-is kept whole. The selection also sets the round digit, the sticky bit, the
+The tail therefore prepares the rounding for both lengths and selects on
+the actual leading digit of P. For a product of L digits the coefficient
+keeps digits L - 34 to L - 1, digit L - 35 is the round digit, and every
+lower digit goes into the sticky bit. A product of 34 digits or fewer is
+kept whole. The selection also sets the round digit, the sticky bit, the
 inexact flag and the exponent.
 
-The lowest kept digit of a normal result is digit 34 or below, so no digit
-of the carry-save upper part lies below the window. After a
-subnormal shift (section 3.9) the window can start inside the upper part.
-The carry that the dropped carry-save digits send into the window is then
-computed, not dropped.
+3.8 Add, Then Round
+-------------------
 
-3.8 Injection Rounding
-----------------------
+The tail adds first and rounds after. T1 reduces each of the 33 digit
+positions of U to a BCD digit and a carry of 0 to 2 into the next position,
+which gives a digit word and a carry word. T2 adds the two words in a
+33-digit decimal Kogge-Stone adder, which with the low 35 digits gives the
+68-digit product in plain BCD. In parallel, its exponent unit computes the
+window shift and the exponent, overflow and tininess of both lengths. T3
+takes a 36-digit window from the product by a shift decoded in two levels
+(steps of eight digits, then of one digit, each one AND-OR level), collects
+the nonzero digits below it into the sticky bit, and reads the digit at
+position 67 - ``lz_sum``, which is nonzero for the longer length. T4 chooses
+the length on that digit, rounds up, and selects the exponent and flags. T5
+substitutes infinity, NaN or the largest finite number where the result
+calls for it, and encodes the result in DPD.
 
-The tail rounds by adding an injection at the round digit of each window and
-adding the upper part in a compound carry-lookahead adder of 36 digits. The
-carry into the lowest kept digit is the round-up. The injection depends on
-the rounding direction and on the sign of the result, as the table below
+The window's lowest digit is the round digit of the shorter length. The
+longer length drops one more digit into the sticky bit. The round-up depends
+on the rounding direction and on the sign of the result, as the table below
 shows. Codes 5 to 7 of ``op_rm`` round as code 0 (interface specification,
 section 3.2).
 
 ========================================= ==========================================
-Direction and sign of the result          Injection
+Direction                                 The coefficient is incremented when
 ========================================= ==========================================
-roundTiesToEven, roundTiesToAway          5 at the round digit
-roundTowardPositive, positive result      9 at the round digit and every digit below
-roundTowardNegative, negative result      9 at the round digit and every digit below
-roundTowardPositive, negative result      none
-roundTowardNegative, positive result      none
-roundTowardZero                           none
+roundTiesToEven                           the round digit is above 5, or is 5 with
+                                          the sticky bit set or an odd lowest
+                                          kept digit
+roundTiesToAway                           the round digit is 5 or more
+roundTowardPositive                       the result is positive and the round
+                                          digit or the sticky bit is nonzero
+roundTowardNegative                       the result is negative and the round
+                                          digit or the sticky bit is nonzero
+roundTowardZero                           never
 ========================================= ==========================================
 
-After an exact tie in roundTiesToEven (round digit 5 and a clear sticky bit),
-bit 0 of the lowest kept digit is cleared, which returns an odd result to the
-even one. The result is inexact when the round digit or the sticky bit is
-nonzero. A round-up of 34 nines gives 10\ :sup:`34`, which is delivered as
-10\ :sup:`33` with the exponent raised by one.
+The result is inexact when the round digit or the sticky bit is nonzero. The
+prefix tree finds, for each kept digit, whether every digit below it is 9.
+The trailing nines become zeros, and the digit above them is incremented. A
+round-up of 34 nines gives 10\ :sup:`34`, which is delivered as
+10\ :sup:`33` with the exponent raised by one. It happens only for the
+shorter length. A product of coefficients of lx and ly digits is below
+10\ :sup:`lx+ly` - 10\ :sup:`ly`, so at the longer length its top 34 digits
+are never all nines.
+
+The plan rounded by injection. A rounding constant was to be added at the
+round digit of each window, together with the carry-save upper part, in a
+compound carry-lookahead adder of 36 digits, and the carry that shifted-out
+carry-save digits send into the window was to be computed on the side. The
+retired digits already arrive in plain BCD, so adding the upper part first
+makes the whole product plain. The window is then cut from plain digits, and
+the carry from shifted-out digits is included by construction. The function
+and the stage count are unchanged (review finding R17).
 
 3.9 Exponent, Subnormal and Clamp Shifts
 ----------------------------------------
@@ -293,7 +332,7 @@ nonzero. A round-up of 34 nines gives 10\ :sup:`34`, which is delivered as
 The preferred exponent is q = ``exp_sum`` - 12352, since ``side.exp_sum`` is
 the sum of the two biased exponents with a bias of 6176 each. Dropped digits
 raise it to e = q + max(0, L - 34). Two cases shift the window further, and
-the tail handles both in the window that it forms in T1.
+the exponent unit folds both into the window shift in T2.
 
 * If e is below -6176, the result is subnormal. The window drops
   -6176 - e more digits and the exponent becomes -6176. A shift beyond the
@@ -304,9 +343,11 @@ the tail handles both in the window that it forms in T1.
   is at most 33 digits. Otherwise the result overflows, as does a round-up
   that raises the exponent from 6111 to 6112.
 
-A zero product takes the preferred exponent limited to the range -6176 to
-6111, with no flag. The flags are set as section 4.2 of the interface
-specification states.
+The window shifter sees the product above 35 zero digits, so a small shift
+count moves the product left for a clamped result and a large one moves it
+right. A zero product takes the preferred exponent limited to the range
+-6176 to 6111, with no flag. The flags are set as section 4.2 of the
+interface specification states.
 
 3.10 Special Operands and the NaN Payload
 -----------------------------------------
@@ -316,11 +357,12 @@ or signaling NaN, and writes ``side.kind``, ``side.invalid`` and
 ``side.zero``. Where the result is a NaN, the feeder swaps the operands so
 that the NaN chosen by the rule of section 4.2 of the interface specification
 becomes the multiplicand. Its 33-digit payload then reaches the tail in the
-low digits of ``mcand``, and the tail delivers the quiet NaN with
-``side.sign`` and that payload. Kind ``CLASS_DEFAULT_NAN`` (zero times
-infinity) delivers payload zero. For every special result the array still
-computes a product, which the tail ignores. Non-canonical operands are
-decoded as section 3.3 of the interface specification states.
+low digits of ``mcand``, T1 puts it in place of the low product digits, and
+T5 delivers the quiet NaN with ``side.sign`` and that payload. Kind
+``CLASS_DEFAULT_NAN`` (zero times infinity) delivers payload zero. For every
+special result the array still computes a product, which the tail ignores.
+Non-canonical operands are decoded as section 3.3 of the interface
+specification states.
 
 4. Tile Interface
 =================
@@ -336,8 +378,9 @@ suffix ``_in`` on the input edge and ``_out`` on the output edge.
 ==================== ====== ====== ====== ===========================================
 Bus                  In     Bits 4 Bits 5 Content
 ==================== ====== ====== ====== ===========================================
-``sum_s``, ``sum_w`` west   270    270    running sum, two BCD-4221 words of 34
-                                          digits, the top carry digit 2 bits wide
+``sum_s``            west   136    136    running sum, sum word, 34 BCD-4221 digits
+``sum_w``            west   134    134    running sum, carry word, 33 BCD-4221
+                                          digits and a top digit of two bits
 ``mcand``            west   140    140    X, 35 digits, BCD-4221
 ``mcand3``           west   140    140    3X, 35 digits, BCD-4221
 ``mplier``           west   128    160    recoded digits, one slot {sign, magnitude}
@@ -346,10 +389,9 @@ Bus                  In     Bits 4 Bits 5 Content
 ``retire_carry``     west   1      1      decimal carry into the lowest digit
                                           retired here
 ``side``             west   42     42     ``dfm_pkg::side_t``, table below
-``pass_east``        west   3      3      top signals for the east end (control
-                                          bits, status acknowledge)
-``pass_west``        east   9      9      top signals for the west end (credit
-                                          return, status report and index)
+``pass_east``        west   2      2      RBCHK and RBINJ for the result buffer
+``pass_west``        east   9      9      credit return, result-buffer parity
+                                          error and its 7-bit entry index
 ``reset``            west   1      1      synchronous core reset, at data pace
 ``arst_n``           west   1      1      raw ``rst_n``, unregistered feed-through
 ``scan_en``          west   1      1      scan enable, unregistered feed-through
@@ -362,6 +404,9 @@ The clock pin ``clk`` is on the south edge, at its middle. The supply pins
 are the tile's M6 straps. A tile has no north pins, so every signal that the
 top needs at the far end of the row travels through the tiles on
 ``pass_east`` or ``pass_west``, and no top-level signal wire crosses a tile.
+Both parity-report handshakes start at the west end, next to the ring node,
+so a result-buffer error travels west on ``pass_west``, and no status
+acknowledge travels east.
 
 The fields of ``side`` are written by the feeder and passed unchanged by the
 head and the tiles, except that a reset clears ``valid``.
@@ -389,58 +434,86 @@ Every ``*_out`` data bus is driven by a register of the second bank. The
 reset is registered in both banks, so that it keeps pace with the data, and
 ``gate_force`` once. ``pass_east`` and ``pass_west`` are registered once in
 each tile. ``scan_en`` and ``arst_n`` are plain feed-throughs. The scan
-outputs are driven low in the RTL, and the chains are stitched after
-synthesis.
+outputs are driven low in the RTL, and the chains are stitched in the
+layout flow.
 
 A tile uses multiplier slots 0 to ``PP_PER_TILE`` - 1 and rotates the bus
 right by ``PP_PER_TILE`` slots, so that the slots it used reach the top. At
-the input of tile 0, slot k holds y(``HEAD_ROWS`` + k). Each tile shifts its
-new retired digits in at the top of the retired bus. At the input of tile 0
-the head's digits are in the top slots and the others are zero. After tile 7,
-digit k of the retired bus is digit k of R in the identity of section 3.6.
+the input of tile 0, slot k holds y(``HEAD_ROWS`` + k), and slots beyond
+y(34) are zero. Each tile shifts its new retired digits in at the top of the
+retired bus. At the input of tile 0 the head's digits, if any, are in the
+top slots and the others are zero. After tile 7, digit k of the retired bus
+is digit k of R in the identity of section 3.6.
 
 5. Floorplan
 ============
 
-5.1 Cell Area
--------------
+5.1 Size
+--------
 
-The register count of a tile follows from its buses. The second bank holds
-the 893 registers that drive the east edge and the two pass buses. The first
-bank holds the three carry-save words of the partial reduction (40 digits
-each, 480 bits) and the buses that pass through, about 1,060 bits in all. At
-21,000 cells, the tile therefore has about 1,950 scan flops and 19,050 other
-cells. With SDFHx1 at 0.365 um\ :sup:`2` the flops take 711 um\ :sup:`2`.
-The other cells are mostly XOR and majority gates (XOR2xp5 and MAJx2 take
-0.131 um\ :sup:`2`) mixed with smaller inverters, buffers and NAND gates.
-They are taken at 0.112 um\ :sup:`2` each, just under two NAND2xp5, which
-gives 2,134 um\ :sup:`2`. The tile's cell area is thus about 2,840 um\ :sup:`2`,
-0.135 um\ :sup:`2` per cell. The top's own 17,000 cells are taken at the same
-mean, 2,300 um\ :sup:`2`. Both figures are estimates, and the first
-synthesis sets them again.
+The plan gave first estimates of the cell counts. The first synthesis with
+the project flow (``flow/synth/synth.tcl``, ASAP7 cells at the SS corner)
+measured the counts below at both sizes. The top's own logic is synthesized
+with the tile and the SRAMs as black boxes. This specification takes the
+measured figures at ``PP_PER_TILE`` 5 in place of the planned ones. No logic
+was added or removed to reach either.
+
+=============================== ======= ================= ================= ===================
+Quantity                        Planned ``PP_PER_TILE`` 4 ``PP_PER_TILE`` 5 Run
+=============================== ======= ================= ================= ===================
+``dfm_tile`` cells              21,000  11,541            13,781            ``make tile-synth``
+``dfm_tile`` flops                      1,887             2,122             ``make tile-synth``
+``dfm_tile`` area, um\ :sup:`2`         1,600             1,887             ``make tile-synth``
+``dfm`` own cells               17,000  25,104            19,683            ``make top-synth``
+``dfm`` own flops                                         4,013             ``make top-synth``
+``dfm`` own clock gates                                   13                ``make top-synth``
+``dfm`` own area, um\ :sup:`2`                            2,689             ``make top-synth``
+``dfm`` with eight tiles        185,000 117,432           129,931           sum of the above
+=============================== ======= ================= ================= ===================
+
+The tile at ``PP_PER_TILE`` 5 is the nearer to the planned count. At
+4 the head adds its three rows, which puts the top's own logic 5,421 cells
+above its count at 5. At each level at most 25% of the cells may be SLVT
+cells, and hold buffers must take less than 8% of the cell area.
+
+The rest of this section gives the floorplan as built by the floorplan and
+placement steps of ``make tile-place`` and ``make top-place``, and checked by
+``flow/check_floorplan.tcl``. It replaces the first estimates of the plan,
+a tile of 47.0 x 108.0 um and a die of 495 x 116 um.
 
 5.2 Tile Outline
 ----------------
 
-At 56% utilization the tile needs a core of 2,840 / 0.56 = 5,070
+The outline follows from the tile's cell area at floorplan, where every flop
+is already a scan flop. That is the synthesized area of section 5.1 and
+0.073 um\ :sup:`2` more for each flop swapped from DFFHQNx1 to SDFHx1,
+2,041.5 um\ :sup:`2` in all. At 56% utilization the core needs 3,645.5
 um\ :sup:`2`. With a height of 2.3 times the width, the width is the square
-root of 5,070 / 2.3, which is 47.0 um, and the height is 108.0 um. The
-height is exactly 400 rows of 0.27 um. The width is 870.4 sites of 0.054 um,
-so the placement rows hold 870 sites. The outline of 5,076 um\ :sup:`2` gives
-a utilization of 55.9% at the estimated cell area.
+root of 3,645.5 / 2.3, 39.81 um, rounded up to 738 sites of 0.054 um, which
+is 39.852 um. The height, 2.3 times that, is rounded up to 340 rows of
+0.27 um (an even number), 91.80 um. The core is thus 39.852 x 91.80 um, a
+ratio of 2.304. Margins of 0.54 um at the sides and 0.27 um at the top and
+bottom make the tile 40.932 x 92.34 um. The cells fill 55.8% of the core at
+floorplan and 60.3% once placed, with tap cells and repair buffers.
 
 5.3 Tile Pins
 -------------
 
-Each side edge carries 899 pins (951 at ``PP_PER_TILE`` 5), alternately on
-M4 and M6, so about 450 lie on each layer. The edge of 108.0 um gives each
-layer a mean pitch of 0.240 um, which is 5 tracks of M4 or 3.75 tracks of
-M6. At the minimum spacing of two tracks, the M4 pins need 43.2 um of the
-edge and the M6 pins 57.5 um. The remaining 50.5 um of the M6 edge holds the
-tile's M6 supply straps and their clearance. At ``PP_PER_TILE`` 5 the M6 pins
-need 60.8 um. The height of the tile is thus set by its cell area, not by its
-pins, and the pins are spread over the whole edge. Each pin lies on a track
-of its layer, and the west and east pins of a bus bit have the same offset.
+The pins of each side edge (section 4.1) alternate between M4 and M6, 466 on
+each layer, on tracks from 1.0 um above the south end to 1.0 um below the
+north end. The M4 pins pass under the M6 supply straps and have 1,882
+tracks, 4.0 per pin. The M6 pins keep 0.1 um clear of the 17 pairs of M6
+straps, which leaves 1,180 tracks, 2.5 per pin. At the minimum of two
+tracks per pin the M6 pins would fit an edge of about 73 um, so the height
+of the tile is set by its cell area, not by its pins. Each pin lies on a
+track of its layer, and the west and east pins of a bus bit have the same
+offset.
+
+The pins follow the data flow. The digits of ``sum_s``, ``sum_w``,
+``mcand`` and ``mcand3`` run from south to north, the four buses of a digit
+side by side. The multiplier slots and control signals, which fan out to
+every digit, are in the middle of the edge, and the retired digits, which
+come from the lowest digits, are at the south end.
 
 5.4 Top Regions and Die
 -----------------------
@@ -448,71 +521,86 @@ of its layer, and the west and east pins of a bus bit have the same offset.
 The die is an east-west strip, as the sketch below shows. The tile row is in
 the middle, with the operand side, the ring node and the five operand-buffer
 SRAMs at the west end, and the tail and the three result-buffer SRAMs at the
-east end. A plain channel runs along the south of the whole die for the
+east end. A plain channel runs along the south of the tile row for the
 clock trunk, and a narrow plain margin along the north.
 
 ::
 
                  ring_* pins
-      +----------------------------------------------------------------------+
-      |                             north margin                             |
-      | +---+ +----+ +------+  +----+  +----+         +----+  +------+ +---+ |
-      | |   | |ring| |      |  |    |  |    |         |    |  |      | |   | |
-      | | A | +----+ |feeder|  | T0 |  | T1 |   ...   | T7 |  | tail | | C | |
-      | |   | +----+ | head |  |    |  |    |         |    |  |      | |   | |
-      | |   | | B  | |  OB  |  |    |  |    |         |    |  |  RB  | |   | |
-      | +---+ +----+ +------+  +----+  +----+         +----+  +------+ +---+ |
-      |                      south channel, clock trunk                      |
-      +----------------------------------------------------------------------+
-      op_* pins (west)                                res_* pins (east), clk (SE)
+      +----------------------+--------------------------------+--------------+
+      | +---+ +----+         |          north margin          |       +---+  |
+      | |   | |ring|  feeder | +----+ +----+         +----+   |  tail |   |  |
+      | | A | +----+  head   | | T0 | | T1 |   ...   | T7 |   |  RB   | C |  |
+      | |   | +----+  OB     | |    | |    |         |    |   |       |   |  |
+      | |   | | B  |         | +----+ +----+         +----+   |       |   |  |
+      | +---+ +----+         |   south channel, clock trunk   |       +---+  |
+      +----------------------+--------------------------------+--------------+
+      op_* pins (west)                          res_* pins (east), clk (SE)
+
+The height of the die is set by the taller of the tile row and the SRAM
+columns, as the table below derives. A column holds three SRAMs at a pitch
+of 34.176 um, which is their height of 33.6 um and a gap of 0.54 um,
+rounded up to the M4 track pitch.
+
+====================================================================== =========
+Item                                                                   Height
+====================================================================== =========
+tile row with the minimum south channel (6 um) and north margin (2 um) 100.34 um
+column of three SRAMs, 2 x 34.176 + 33.6                               101.95 um
+column with an edge margin of 1.08 um at each end                      104.11 um
+die, rounded up to a pair of rows                                      104.22 um
+====================================================================== =========
+
+The SRAM column is the taller, so it sets the height, and the tile row has
+11.88 um to spare. The row is placed at the highest multiple of 0.192 um
+that keeps the south channel within 10 um and the north margin at 2 um or
+more, y = 9.792 um. The south channel is thus 9.79 um and the north margin
+2.09 um.
 
 The top's cells are placed in the two end regions, which span the height of
-the tile row, 108.0 um. They are sized for the top's own logic at 54%
-utilization, as the table below derives.
+the die. The width of a region is the area of its own cells at 54%
+utilization, plus a keep-out for each of its SRAMs, divided by the core
+height of 103.68 um. A keep-out is the SRAM with 1 um clear on every side,
+10.36 x 35.6 um or 368.8 um\ :sup:`2`. The cell areas are those at
+floorplan, with scan flops, as the table below shows.
 
-================================================== ===================
-Item                                               Value
-================================================== ===================
-top cell area (section 5.1)                        2,300 um\ :sup:`2`
-placeable area at 54%                              4,259 um\ :sup:`2`
-keep-out of a column of three SRAMs, 12.36 x 108.0 1,335 um\ :sup:`2`
-keep-out of the column of two SRAMs, 12.36 x 73.2  905 um\ :sup:`2`
-keep-outs of all three columns                     3,575 um\ :sup:`2`
-region width, (4,259 + 3,575) / 108.0              72.5 um
-================================================== ===================
+================================== ======================= =======================
+Item                               West region             East region
+================================== ======================= =======================
+cells                              1,599.2 um\ :sup:`2`    1,380.6 um\ :sup:`2`
+placeable area at 54%              2,961.5 um\ :sup:`2`    2,556.7 um\ :sup:`2`
+SRAM keep-outs                     5 x 368.8 um\ :sup:`2`  3 x 368.8 um\ :sup:`2`
+width over 103.68 um               46.35 um                35.33 um
+width as built                     46.36 um                35.35 um
+utilization at floorplan           55.0%                   55.2%
+================================== ======================= =======================
 
-Each SRAM keep-out is the SRAM (8.36 x 33.6 um) with 2 um clear on every
-side, and the SRAMs of a column are stacked 2 um apart. A column of three is
-thus 104.8 um tall. The slivers of 1.6 um above and below it are blocked as
-well, because rows that short beside a macro get no tap cells, and so is the
-4 um gap between the two west columns.
+The widths as built are rounded to the track grid of the tile row and to
+whole sites. The sizing does not take off the core margin of 0.54 um at the
+die edge, so the regions measure about one point above 54%, which
+``flow/check_floorplan.tcl`` accepts within 2 points. The west region holds
+the feeder, the head, the operand side and the ring node, and the east
+region the tail and the result side.
 
-Along the die, the row takes 8 tiles of 47.0 um and 9 channels of about
-5 um (seven between the tiles and one at each end of the row), 421 um. With
-the regions, the die is 493.5 um wide. It is kept at 495.0 x 116.0 um, which
-leaves 1.5 um of width for growth. The positions along the die are given
-below, and the channels between them in section 5.6.
+Along the die, the row takes eight tiles at a pitch of 45.936 um, with
+channels of 5.004 um between the tiles and of 5.0 um at each end of the row.
+With the regions the die is 454.194 x 104.22 um. The positions along the die
+are given below.
 
 =========================== ====================== ==========
 Item                        West edge, x (um)      Width (um)
 =========================== ====================== ==========
-west region                 0                      43.0
-tile t, t = 0 to 7          48.000 + 52.032 t      47.0
-east region                 464.256                30.7
+west region                 0                      46.36
+tile t, t = 0 to 7          51.360 + 45.936 t      40.932
+east region                 418.844                35.35
 =========================== ====================== ==========
 
-Tiles are placed on a grid of 0.192 um, the shortest length that is a whole
-number of tracks on every layer from M4 to M7. A pin at a given offset then
-lies on the same track in every tile and on a track of the top, so each
-tile-to-tile net runs straight across its channel. The grid sets the tile
-pitch to 52.032 um and the lower edge of the tile row to y = 6.144 um.
-
-At 495.0 um the regions have 4,390 um\ :sup:`2` of placeable area, 2,404 in
-the west and 1,986 in the east. The top's estimated logic fills them to 52%,
-and 2,370 um\ :sup:`2` of cells would fill them to 54%. The west region has
-the larger share because it holds the feeder, the head, the operand side and
-the ring node, while the east region holds the tail and the result side. The
-split is set again from the first synthesis.
+Tile x positions are multiples of 0.048 um, and the row's y position is a
+multiple of 0.192 um, which is a whole number of tracks of M4 (0.048 um) and
+of M6 (0.064 um). A pin at a given offset then lies on the same track in
+every tile and on a track of the top, so each tile-to-tile net runs straight
+across its channel. These nets are marked so that the repair steps leave
+them alone.
 
 5.5 SRAM Placement
 ------------------
@@ -522,42 +610,46 @@ left edge on M4 and obstructions on M1 to M4. An operand-buffer entry of 301
 bits (267 data and 34 parity bits) fills five SRAMs of 64 bits, and a
 result-buffer entry of 158 bits (140 and 18) fills three. Only orientations
 R0 and MY are used. The three columns are given below, with x at the SRAMs'
-west edges.
+west edges. Each column starts at y = 1.104 um.
 
-====== ====== ======== ================== =========== =========================
-Column Region x (um)   SRAMs              Orientation Pin edge faces
-====== ====== ======== ================== =========== =========================
-A      west   2.00     three, full height MY          east, toward column B
-B      west   14.36    two, south part    MY          east, toward the feeder
-C      east   484.64   three, full height R0          west, toward the tail
-====== ====== ======== ================== =========== =========================
+====== ====== ========= ================== =========== =========================
+Column Region x (um)    SRAMs              Orientation Pin edge faces
+====== ====== ========= ================== =========== =========================
+A      west   1.08      three, full height MY          east, toward column B
+B      west   15.44     two, south part    MY          east, toward the feeder
+C      east   444.754   three, full height R0          west, toward the tail
+====== ====== ========= ================== =========== =========================
 
-The feeder lies between column B and tile 0. The ring node sits in the north
-part of the west region above column B, next to its pins. The signals of
-column A rise to M5 in the gap between the columns and cross column B on M6.
-Operand pins cross the operand SRAMs on M5 to M7 to reach the input
-registers, and result pins cross column C the same way.
+The two west columns are 6.0 um apart, which leaves a channel for the pins
+of column A. The feeder lies between column B and tile 0. Rows are cut
+1.0 um around every SRAM, and the placer is blocked there as well. The ring
+node sits in the north part of the west region above column B, and the ring
+pins lie on M5 along the north edge between column B and the end of the west
+region. The operand and result pins lie on M6 on the west and east edges,
+clear of the M6 straps, and cross the SRAM columns on M6 to their registers.
+The clock pin is on M5 on the south edge, 2.0 um from the southeast corner.
 
 5.6 Channels and Layers
 -----------------------
 
-The plain channels are listed below. None is wider than 10 um, and none
-holds cells other than the clock trunk's buffers.
+The plain channels are listed below. None is wider than 10 um. The rows stop
+at the channel beside tile 0 and start again past tile 7, so the tile row and
+its channels hold no cells of the regions.
 
 =================================== ========= ===============================
 Channel                             Width     Content
 =================================== ========= ===============================
-between tiles                       5.032 um  tile-to-tile nets, straight
+between tiles                       5.004 um  tile-to-tile nets, straight
                                               across on the pin layer
 between the west region and tile 0  5.0 um    nets into tile 0
-between tile 7 and the east region  5.032 um  nets out of tile 7
-south, along the die                6.144 um  clock trunk and its buffers
-north, along the die                1.856 um  none
+between tile 7 and the east region  5.0 um    nets out of tile 7
+south of the tile row               9.79 um   clock trunk
+north of the tile row               2.09 um   none
 =================================== ========= ===============================
 
-Tiles route on M1 to M6 and the top on M1 to M7. The top has an M7 signal
-blockage over every tile, so its M7 over the tiles carries only the supply
-mesh.
+Tiles route signals on M2 to M6 and the top on M2 to M7, and M1 carries the
+cell rails. The top has an M7 signal blockage over every tile, so its M7
+over the tiles carries only the supply mesh.
 
 6. Clocks
 =========
@@ -577,30 +669,32 @@ Clock        Mode    Period   Setup uncertainty Hold uncertainty Drives
 ``ring_clk`` shift   10 ns    150 ps            8 ps             scan shift
 ============ ======= ======== ================= ================ =======================
 
-The port budgets are given below. They count from the mean clock arrival at
-the port registers of each interface, so the insertion delay does not enter
-them (review finding R14), and the port registers of each interface share
-one leaf tree.
+The port budgets of the top are given below. They count from the mean clock
+arrival at the port registers of each interface, so the insertion delay does
+not enter them (review finding R14), and the port registers of each
+interface share one leaf tree.
 
-=========== ====== ============== ===========================================
-Ports       Mode   Budget         Left inside the design
-=========== ====== ============== ===========================================
-``op_*``    both   input 425 ps   490 ps to the input registers (943 - 425 - 28)
-``res_*``   both   output 470 ps  445 ps from the output registers
-``ring_*``  both   2.0 ns         2.85 ns (5.0 - 2.0 - 0.15)
+=========== ====== ================ ===========================================
+Ports       Mode   Budget           Left inside the design
+=========== ====== ================ ===========================================
+``op_*``    both   425 ps           490 ps to the input registers (943 - 425 - 28)
+``res_*``   both   470 ps           445 ps from the output registers
+``ring_*``  both   2.0 ns           2.85 ns (5.0 - 2.0 - 0.15)
+``scan_*``  func   as ``op_*`` and  the chains carry no data
+                   ``res_*``
 ``scan_*``  shift  2.0 ns
-=========== ====== ============== ===========================================
+=========== ====== ================ ===========================================
 
 6.2 Distribution
 ----------------
 
 The core clock enters at the pin ``clk`` at the southeast corner, where the
 core's clock spine ends. A trunk of placed buffers runs west on M6 along the
-south channel to the middle of the tile row at x = 253.6 um, a distance of
-about 240 um. From there a balanced tree of three levels drives ten taps:
+south channel to the middle of the tile row at x = 232.6 um, a distance of
+about 220 um. From there a balanced tree of three levels drives ten taps:
 the west region, the clock pins of the eight tiles and the east region. The
-first level splits at the middle of the row, the second at x = 149.5 and
-357.7 um, and the third at the channel in the middle of each pair of tiles.
+first level splits at the middle of the row, the second at x = 140.7 and
+324.5 um, and the third at the channel in the middle of each pair of tiles.
 Each third-level node drives the two tiles of its pair, and the two outer
 nodes also drive the region taps. Neighbouring tiles therefore share the
 deepest branch that the tree allows. Tiles 3 and 4 share only the first
@@ -639,11 +733,10 @@ total                                         420 ps
 margin to 595 ps                              175 ps
 ============================================= ========
 
-On M6, 250 um of trunk has 3.0 kOhm and 45 fF. Each of its four segments of about
-62 um adds only about 4 ps of wire delay (half its RC product), so the
-buffers set the trunk's delay at about 37 ps per stage. The route from the
-clock pin to the farthest operand SRAM is about 500 um long (trunk, the
-three tree levels to the west tap and the leaf tree to column A).
+On M6, 250 um of trunk has 3.0 kOhm and 45 fF, so each of its four segments
+adds only about 4 ps of wire delay and the buffers set its delay. The route
+to the farthest operand SRAM is about 450 um along the die and up to 100 um
+north in the west region's leaf tree.
 
 6.4 Skew Budgets
 ----------------
@@ -651,24 +744,55 @@ three tree levels to the west tap and the leaf tree to column A).
 Skew between any two flops of the design, in either level, must stay within
 100 ps. Between neighbouring tiles the budget is 20 ps at FF.
 
-The neighbour budget follows from the hop budget of review finding R10.
-Each tile-to-tile hop runs from a port register of one tile through a few
-microns of wire to a port register of the next, with no logic. With 100 ps
-of neighbour skew, each of the about 580 bits that pass through a tile needed
-about 79 ps of hold padding at FF. The hop's own minimum delay therefore
-exceeds its other hold terms (the 8 ps hold uncertainty, OCV and the hold
-time of the flop) by about 100 - 79 = 21 ps. A neighbour skew of 20 ps uses
-that margin, so the hops need no padding, with 1 ps to spare.
-
-Each tile's port budget takes half of the hop's hold requirement, which is
-the sum of the 20 ps skew, the 8 ps hold uncertainty and the OCV of the
-clock paths that the two tiles do not share. The driving tile provides its
-half as minimum delay from the mean clock arrival at its east port registers
-to its east pins. The receiving tile provides its half as minimum delay from
-its west pins to its port registers, beyond their hold time. Without the OCV
-term each half is 14 ps. The boundary registers are placed a few microns
-inside the edge, so that the wire to the pin is short and the same in every
+The neighbour budget follows from review finding R10. A hop runs from a
+port register of one tile to a port register of the next, with no logic.
+With 100 ps of neighbour skew each of the about 580 bits that pass through a
+tile needed about 79 ps of hold padding at FF, so the hop's own minimum
+delay exceeds its other hold terms by about 21 ps. A neighbour skew of 20 ps
+uses that margin without padding. The boundary registers are placed a few
+microns inside the edge, so that the wire to the pin is the same in every
 tile.
+
+6.5 Tile Port Budgets
+---------------------
+
+The tile's port budgets split each hop between the driving and the receiving
+tile, and are set in ``flow/sdc/dfm_tile_common.sdc``. They count from the
+mean clock arrival at the tile's port registers. The setup budget of a hop
+at SS is given below.
+
+==================================================================== ======
+Term                                                                 Budget
+==================================================================== ======
+driving tile, clock to output pin (SDFHx1 and BUFx4 at 5 fF, 5% OCV) 130 ps
+channel of 5 um                                                      10 ps
+neighbour skew (20 ps at FF, about twice that at SS)                 40 ps
+OCV on the unshared clock paths (5% each way on about 180 ps a side) 20 ps
+receiving tile, input pin to register                                715 ps
+hop, the clock period less the setup uncertainty                     915 ps
+==================================================================== ======
+
+Every hop input of the tile takes the terms ahead of the receiving tile as
+its maximum input delay, 200 ps, and every hop output the terms after the
+driving tile as its maximum output delay, 785 ps.
+
+At FF a hop needs 38 ps of minimum delay beyond the flop's hold time: the
+20 ps neighbour skew, 10 ps of OCV on the unshared clock paths (5% each way,
+about 90 ps a side) and the 8 ps hold uncertainty. Each tile provides half,
+19 ps. A tile already applies the 8 ps uncertainty at its own ports, so both
+its input and its output minimum delays are 8 - 19 = -11 ps.
+
+Two feed-throughs have budgets of their own. ``arst_n`` carries the raw
+``rst_n`` to the synchronizer at the east end. The top bounds ``rst_n`` at
+one core period, and each tile's path from ``arst_n_in`` to ``arst_n_out``
+is bounded at 60 ps, which leaves 463 ps to the top's wiring. ``scan_en`` is
+timed in scan shift. It enters the top 2.0 ns after the clock, and the top's
+tree to tile 0 may take 580 ps and tiles 0 to 6 60 ps each, so a tile takes
+``scan_en_in`` at 3.0 ns at the latest. The output delay of ``scan_en_out``
+is what remains of the 10 ns period after that arrival, the 60 ps
+feed-through and the setup uncertainty, 6,912 ps. The
+minimum delays are -11 ps at the input and 19 ps at the output, since a
+feed-through may leave as early as its input arrives.
 
 7. Resets and Clock Domains
 ===========================
@@ -686,8 +810,8 @@ Reset            Synchronizer                   Distribution
 ``rst_n``        ``dfm_reset_sync`` on ``clk``  stretched to cover the pipeline, then sent
                  in the west region             east on the ``reset`` chain of the tiles to
                                                 the tail and the east end
-``rst_n``, raw   none                           ``arst_n`` feed-through of every tile, so
-                                                that ``res_valid`` at the east end falls
+``rst_n``, raw   ``dfm_reset_sync`` on ``clk``  ``arst_n`` feed-through of every tile, so
+                 at the east end                that ``res_valid`` at the east end falls
                                                 at once
 ``ring_rst_n``   ``dfm_reset_sync`` on          ring domain only
                  ``ring_clk`` in the ring node
@@ -703,7 +827,7 @@ The entry-index registers of the parity reports are exempt from the core
 reset, as are their copies on ``pass_west`` on the way from the result
 buffer. Only the report request is cleared. A core reset during a report
 thus leaves the ring domain with the reported index or with no record
-(design review, item R16).
+(review finding R16).
 
 7.2 Clock Domains
 -----------------
@@ -712,7 +836,8 @@ The two domains are asynchronous to each other. The core domain holds every
 register of the datapath, both buffers and the core side of the crossings.
 The ring domain holds the ring node's packet registers, CTRL, STATUS and the
 ring side of the crossings. The crossings are listed below, and each uses
-``dfm_sync`` or ``dfm_reset_sync``.
+``dfm_sync`` or ``dfm_reset_sync``. The CTRL and report crossings are at
+the west end, next to the ring node.
 
 ================================= =========== ============================================
 Signal                            Direction   Scheme
@@ -729,7 +854,9 @@ entry index, 7 bits per buffer    core > ring held stable while the request is h
 The report is a four-phase handshake, and a set of a sticky bit wins over a
 clear in the same ``ring_clk`` cycle, as section 6.4 of the interface
 specification states. The index crossing is qualified by the synchronized
-request (review finding R5).
+request (review finding R5). RBCHK and RBINJ travel east on ``pass_east``
+after their synchronizers, and section 6.3 of the interface specification
+bounds the time that a change of CTRL takes to act.
 
 8. Test
 =======
@@ -738,7 +865,7 @@ request (review finding R5).
 ---------------
 
 Every flop is a scan flop except those of the synchronizers. Flops are
-mapped to DFFHQNx1 in synthesis and swapped to SDFHx1 afterwards, so the
+mapped to DFFHQNx1 in synthesis and swapped to SDFHx1 at floorplan, so the
 chains invert. The chains are given below.
 
 ======= ================================================= =====================
@@ -750,19 +877,18 @@ Chain   Content                                           Clock
 ======= ================================================= =====================
 
 A tile holds four chains, with their pins at the same offsets on its west
-and east edges. With about 1,950 flops per tile, each of chains 0 to 3
-passes about 490 flops in each tile, about 3,900 in the row. A scan shift simulation passes a pattern
-through every chain at both levels.
+and east edges. Each of chains 0 to 3 passes 530 or 531 flops in each tile
+(``make tile-scan``), about 4,240 in the row. A scan shift simulation passes
+a pattern through every chain at both levels.
 
 8.2 Clock Gating
 ----------------
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
-``dfm_clock_gate``. A gate opens when its stage holds a valid operation,
-during reset, or when ``gate_force`` is set, and its test enable is
-``scan_en``, so every gate is open in scan shift. ``gate_force`` is the
+``dfm_clock_gate``, opened as section 9 of the interface specification
+states, with ``scan_en`` as their test enable. ``gate_force`` is the
 synchronized GATEOVR bit of CTRL, carried through every tile (review finding
-R6). The override changes power only, never results.
+R6).
 
 9. Power
 ========
@@ -770,21 +896,11 @@ R6). The override changes power only, never results.
 9.1 Grid
 --------
 
-Each level has its own grid, as the table below shows.
-
-============ ===== ========== ======================================================
-Level        Layer Direction  Use
-============ ===== ========== ======================================================
-``dfm_tile`` M1    horizontal cell rails
-``dfm_tile`` M5    vertical   straps across the tile
-``dfm_tile`` M6    horizontal straps, which are the tile's supply pins
-``dfm``      M1    horizontal cell rails in the two regions
-``dfm``      M5    vertical   straps over each SRAM, landing on its horizontal M4
-                              supply pins
-``dfm``      M6    horizontal straps over the SRAM columns and the regions
-``dfm``      M7    vertical   mesh over the whole die, landing on the tiles' M6 pins
-                              and the top's M6 straps
-============ ===== ========== ======================================================
+Each level has M1 cell rails, vertical M5 straps and horizontal M6 straps,
+and the tile's M6 straps are its supply pins. The top adds M5 straps over
+each SRAM, landing on its horizontal M4 supply pins, M6 straps over the SRAM
+columns and the regions, and a vertical M7 mesh over the whole die, which
+lands on the tiles' M6 pins and the top's M6 straps.
 
 The top's M7 lands on M6, because M5 and M7 are both vertical and would not
 cross (review finding R11). Strap widths and pitches are set in the grid
@@ -805,25 +921,7 @@ finding R13). No further macro power is added. The IR analysis must use at
 least 3 mW for each SRAM, and the power report states the figure used. This
 figure rests on a typical-only SRAM view and is an estimate.
 
-10. Size
-========
-
-The planned cell counts and their measurements are given below. The measured
-counts are entered from the synthesized netlist of each level, with the
-command that produced them.
-
-=========================== ============== ================== =====================
-Level                       Planned cells  Measured cells     Run
-=========================== ============== ================== =====================
-``dfm_tile``                21,000         not yet measured
-``dfm``, own logic          17,000         not yet measured
-``dfm``, with eight tiles   185,000        not yet measured
-=========================== ============== ================== =====================
-
-At each level at most 25% of the cells may be SLVT cells, and hold buffers
-must take less than 8% of the cell area.
-
-11. Kit Figures
+10. Kit Figures
 ===============
 
 The figures below are taken from the ASAP7 platform files (technology LEF,
@@ -837,8 +935,7 @@ track pitch                     M4 0.048, M5 0.048, M6 0.064, M7 0.064 um
 preferred direction             M1, M3, M5, M7 vertical, M2, M4, M6 horizontal
 wire resistance                 M4 20, M5 19, M6 12, M7 12.5 Ohm/um
 wire capacitance                about 0.18 fF/um
-SDFHx1, DFFHQNx1, NAND2xp5      0.365, 0.292, 0.058 um\ :sup:`2`
-XOR2xp5, MAJx2                  0.131, 0.131 um\ :sup:`2`
+SDFHx1, DFFHQNx1                0.365, 0.292 um\ :sup:`2`
 SRAM read access, setup, hold   218 ps, 50 ps, 50 ps (typical view only,
                                 estimates)
 =============================== ==============================================
