@@ -181,10 +181,10 @@ ci-place: $(TILE)/place_global.odb
 # Landing checks: sign-off's quick groups, the placed tile, and the early
 # constraint and tap checks of each level on what CI built
 ci: ci-place $(TOP)/synth.v
-	signoff run signoff/dfm_tile.toml --only lock,design,bench
-	signoff run signoff/dfm.toml --only lock,design,bench
-	signoff run signoff/dfm_tile.toml --early $(TILE)/place_global.odb
-	signoff run signoff/dfm.toml --early $(TOP)/synth.v
+	signoff run signoff/dfm_tile.toml -j $(THREADS) --only lock,design,bench --out build/ci/dfm_tile
+	signoff run signoff/dfm.toml -j $(THREADS) --only lock,design,bench,mutants --out build/ci/dfm
+	signoff run signoff/dfm_tile.toml -j $(THREADS) --early $(TILE)/place_global.odb --out build/ci/dfm_tile.early
+	signoff run signoff/dfm.toml -j $(THREADS) --early $(TOP)/synth.v --out build/ci/dfm.early
 
 # -----------------------------------------------------------------------------
 # Clock tree, routing and final views

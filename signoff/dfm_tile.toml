@@ -47,3 +47,11 @@ hold   = { scan_en_in = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops are swapped in and the four chains stitched after synthesis"
+
+# The five lowest retired digits leave the bus at every tile; they are zero
+# at every tile's input, but the tiles are identical and tile 7 must still
+# drive all forty digits
+[[allow]]
+what   = "unread_input"
+names  = ["retired_in[0]", "retired_in[1]", "retired_in[2]", "retired_in[3]", "retired_in[4]", "retired_in[5]", "retired_in[6]", "retired_in[7]", "retired_in[8]", "retired_in[9]", "retired_in[10]", "retired_in[11]", "retired_in[12]", "retired_in[13]", "retired_in[14]", "retired_in[15]", "retired_in[16]", "retired_in[17]", "retired_in[18]", "retired_in[19]"]
+reason = "each tile shifts the retired bus down by five digits, so its five lowest input digits are dropped"

@@ -1,0 +1,33 @@
+==========
+DFM Runs
+==========
+
+1. Runs Table
+=============
+
+Each run that decided something is listed below, with the commit of its RTL
+and scripts. Setup figures are at SS with 5% OCV and 28 ps uncertainty, hold
+figures at FF. Before the clock tree, clocks are ideal and hold is not yet
+repaired. Figures of the top rest on the tile's placed views and are
+estimates.
+
+========================= ======== ========= ============= ========= ========= ========= ========== ===== =========== =======
+Run                       Level    Commit    Stage         WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Area (um2)  Cells
+========================= ======== ========= ============= ========= ========= ========= ========== ===== =========== =======
+``tile_pp4``              tile     62d3fa8   placed        -1.6      -6.4      -9.3      not routed n/a   1,844.9     13,233
+``tile_pp5``              tile     da8e322   placed        -3.7      -3.9      -11.2     not routed n/a   2,205.8     15,833
+``top_pp5``               top      da8e322   placed        +0.5      0.0       -16.0     not routed n/a   3,050.2     20,555
+========================= ======== ========= ============= ========= ========= ========= ========== ===== =========== =======
+
+Area and cells count standard cells without taps, fill or macros. The
+``tile_pp4`` run used the flow scripts before their first commit, and its
+figures decided only the choice of ``PP_PER_TILE``.
+
+2. Records
+==========
+
+* ``pp_per_tile.rst``: the choice of five partial products per tile.
+* ``placement.rst``: both levels placed at 943 ps.
+
+The pictures ``dfm_tile_place.png`` and ``dfm_place.png`` show the placed
+levels, and ``excerpts/`` holds the worst paths of the placed runs.
