@@ -181,6 +181,7 @@ ci-place: $(TILE)/place_global.odb
 # Landing checks: sign-off's quick groups, the placed tile, and the early
 # constraint and tap checks of each level on what CI built
 ci: ci-place $(TOP)/synth.v
+	python3 model/check_model.py
 	signoff run signoff/dfm_tile.toml -j $(THREADS) --only lock,design,bench --out build/ci/dfm_tile
 	signoff run signoff/dfm.toml -j $(THREADS) --only lock,design,bench,mutants --out build/ci/dfm
 	signoff run signoff/dfm_tile.toml -j $(THREADS) --early $(TILE)/place_global.odb --out build/ci/dfm_tile.early
@@ -190,3 +191,5 @@ ci: ci-place $(TOP)/synth.v
 # Clock tree, routing and final views
 # -----------------------------------------------------------------------------
 -include flow/backend.mk
+-include flow/backend_top.mk
+-include flow/checks.mk

@@ -62,8 +62,8 @@ Closed:
 * Top-level testbench (eight runs), with coverage and mutants above their
   bars.
 * Constraints for both levels in func and shift mode, sign-off
-  configurations with the locked limits, and CI (`make ci`, about 9 minutes
-  before mutants were added).
+  configurations with the locked limits, and CI (`make ci`, 14.5 minutes
+  in a clean clone with an empty HOME, before the model check was added).
 * Flow through detailed placement for both levels at 943 ps, with the
   floorplan check (`runs/placement.rst`).
 * A ring node in reset decrements the hop count of unanswered packets, and a
