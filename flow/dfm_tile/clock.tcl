@@ -1,0 +1,78 @@
+# =============================================================================
+# clock.tcl : dfm_tile clock tree, setup and hold repair
+# =============================================================================
+
+source $::env(FLOW_DIR)/dfm_tile/setup.tcl
+load_stage scan
+
+set setup_margin 10
+set hold_margin  6
+
+# Shift paths (QN to SI) are timed only with the scan enable free. The
+# functional constraints hold it at 0, so it is freed for repair, and hold is
+# repaired on both the functional and the shift paths. Its own ports get the
+# hold bounds of the shift constraints (minimum input delay hop_min, and an
+# output that leaves no earlier than the input arrives).
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en_in]
+  set_input_delay  {*}$::tile_clock -min $::hop_min [get_ports scan_en_in]
+  set_output_delay {*}$::tile_clock -min [expr {8 - $::hop_min}] [get_ports scan_en_out]
+}
+free_scan_enable
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Clock wires are estimated on M5 (set_wire_rc -clock -layer M5 in
+# parasitics.tcl). The clock pin is at the middle of the south edge, so the
+# trunk runs north through the whole tile and the root gets the strongest
+# buffer.
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# Port budgets count from the mean clock arrival, so the constraints are read
+# again now that the tree exists.
+set ::clock_tree_built 1
+read_constraints $sdc_file
+free_scan_enable
+
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > $build_dir/cts.latency
+report_clock_skew
+
+detailed_placement
+estimate_parasitics -placement
+report_timing_figures ss ff
+
+# -----------------------------------------------------------------------------
+# Setup and hold repair
+# -----------------------------------------------------------------------------
+# Both corners are loaded: setup is repaired at SS and hold at SS and FF.
+# Every input needs about 30 ps at FF against the -11 ps port budget, the
+# 8 ps uncertainty and 5% OCV on the whole insertion delay, which is three
+# BUFx2 or one HB4xp67. The kit's delay cells are therefore freed for hold
+# repair alone, and setup is repaired again around the hold buffers.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+
+# Legalizing about 800 hold buffers beside the dense pin edges moves cells up
+# to 12 um from their nets, and the output paths, with 130 ps from the clock
+# to the pin, lose most. Swaps and moves that shorten the wire win it back.
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS} 1
+
+estimate_parasitics -placement
+report_clock_skew
+report_stage $build_dir/cts.paths ss ff
+write_db $build_dir/cts.odb

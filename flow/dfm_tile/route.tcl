@@ -1,0 +1,92 @@
+# =============================================================================
+# route.tcl : dfm_tile global and detailed routing, fill
+# =============================================================================
+
+source $::env(FLOW_DIR)/dfm_tile/setup.tcl
+set step $::env(STEP)
+set ::clock_tree_built 1
+
+set setup_margin 10
+set hold_margin  4
+
+# Each row takes fill of the threshold flavor of its cells' implant
+set fill_cells {}
+foreach flavor $threshold_flavors {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+
+# Shift paths are repaired with the functional ones, as in the clock stage
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en_in]
+  set_input_delay  {*}$::tile_clock -min $::hop_min [get_ports scan_en_in]
+  set_output_delay {*}$::tile_clock -min [expr {8 - $::hop_min}] [get_ports scan_en_out]
+}
+
+# -----------------------------------------------------------------------------
+# Global routing
+# -----------------------------------------------------------------------------
+# Signal layers stop at M6 (setup.tcl); M1 holds only the cells' pins and
+# rails. The layer adjustment leaves room on M2 and M3 for pin access in the
+# dense carry-save columns.
+if {$step eq "global"} {
+  load_stage cts
+  free_scan_enable
+
+  set_global_routing_layer_adjustment M2 0.40
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4-M6 0.20
+  global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $build_dir/groute.congestion.rpt
+
+  estimate_parasitics -global_routing
+  report_timing_figures ss ff
+
+  # Repair on global-route parasitics, rerouting only what it changed
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  detailed_placement
+  improve_placement
+  check_placement -verbose
+  global_route -end_incremental -verbose -congestion_report_file $build_dir/groute.congestion.rpt
+
+  global_connect
+  check_supplies {VDD VSS} 1
+  estimate_parasitics -global_routing
+  report_stage $build_dir/groute.paths ss ff
+
+  # ASAP7's technology LEF has no antenna rules, so this finds nothing to
+  # repair; it stays to fail the stage if rules ever appear.
+  set antenna_nets [check_antennas]
+  figure antenna_nets $antenna_nets
+  if {$antenna_nets > 0} {
+    error "$antenna_nets nets break the antenna rules"
+  }
+
+  write_db $build_dir/groute.odb
+}
+
+# -----------------------------------------------------------------------------
+# Detailed routing and fill
+# -----------------------------------------------------------------------------
+if {$step eq "detail"} {
+  load_stage groute
+
+  detailed_route \
+    -output_drc      $build_dir/route.drc \
+    -droute_end_iter 64 \
+    -verbose 1
+
+  set report  [open $build_dir/route.drc]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  figure route_drc_markers $markers
+
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+  check_supplies {VDD VSS} 1
+
+  write_db $build_dir/route.odb
+}
