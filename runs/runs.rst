@@ -17,9 +17,17 @@ Run                       Level    Commit    Stage         WNS (ps)  TNS (ps)  H
 ``tile_pp4``              tile     62d3fa8   placed        -1.6      -6.4      -9.3      not routed n/a   1,844.9     13,233
 ``tile_pp5``              tile     da8e322   placed        -3.7      -3.9      -11.2     not routed n/a   2,205.8     15,833
 ``top_pp5``               top      da8e322   placed        +0.5      0.0       -16.0     not routed n/a   3,050.2     20,555
+``tile_route``            tile     670405d   routed        -19.9     -143      +3.0      0          0     2,407.5     17,589
+``top_cts``               top      landing   clock tree    +11.1     0.0       +0.2      not routed n/a   3,308.8     22,433
+``top_groute``            top      landing   global route  +0.2      0.0       +3.2      0          n/a   n/a         n/a
+``top_route``             top      landing   fill failed   n/a       n/a       n/a       0          0     n/a         n/a
 ========================= ======== ========= ============= ========= ========= ========= ========== ===== =========== =======
 
 Area and cells count standard cells without taps, fill or macros. The
+``tile_route`` figures are sign-off's, with extracted parasitics; its TNS is
+the sum of the 15 missing endpoints. The ``top_*`` back-end figures are the
+flow's, on tile views written from the tile's globally routed database, and
+are estimates; ``landing`` is the commit that adds their scripts. The
 ``tile_pp4`` run used the flow scripts before their first commit, and its
 figures decided only the choice of ``PP_PER_TILE``.
 
@@ -28,6 +36,9 @@ figures decided only the choice of ``PP_PER_TILE``.
 
 * ``pp_per_tile.rst``: the choice of five partial products per tile.
 * ``placement.rst``: both levels placed at 943 ps.
+* ``tile_backend.rst``: the tile's scan, clock tree, routing and whole
+  sign-off run.
+* ``top_backend.rst``: the top's scan, clock tree and routing attempt.
 
 The pictures ``dfm_tile_place.png`` and ``dfm_place.png`` show the placed
-levels, and ``excerpts/`` holds the worst paths of the placed runs.
+levels and ``dfm_tile_route.png`` the routed tile, and ``excerpts/`` holds the worst paths of the placed runs.

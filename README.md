@@ -19,11 +19,14 @@ the runs that decided something in `runs/`.
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure and the run that made it. Layout figures come from the runs
-of commit da8e322 (`runs/runs.rst`) and function figures from commit
-b49fd3b; the RTL and flow scripts are unchanged since then. Figures of the
-top rest on the tile's placed views and are estimates. Nothing is signed off
-yet.
+measured figure and the run that made it (`runs/runs.rst`). The tile's
+figures come from its whole sign-off run on commit 670405d. The top's come
+from its placement (commit da8e322) and from its clock tree and global
+route, whose scripts land with this README, on tile views written from the
+tile's globally routed database; they are estimates. Function figures come
+from commit b49fd3b, and the RTL is unchanged since then. Nothing is signed
+off yet: the tile misses setup at SS by 19.9 ps, and the top has no routed
+database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -31,24 +34,32 @@ yet.
 | Reference model | agrees with IEEE 754-2008 Decimal128 | 238,728 cases, 0 mismatches | `python3 model/check_model.py` |
 | Throughput | one result per cycle | 100.00 results per 100 cycles | bench run `workload` |
 | Latency | at most 27 edges read to write, 2 per tile | 27; 31 edges port to port, checked exactly | bench run `workload` |
-| Setup at SS, 5% OCV | no negative slack | tile -3.7 ps, top +0.5 ps, placed, ideal clocks | `make tile-place`, `make top-place` |
-| Hold at SS and FF | met | not yet measured (tile -11.2 ps, top -16.0 ps at FF before the tree) | as above |
-| Port budgets | 425 ps in, 470 ps out, 2.0 ns ring | in the SDC; met at placement within the WNS above | as above |
-| Clock insertion | at most 595 ps | not yet measured | |
-| Clock skew | 100 ps across the hierarchy, 20 ps between tiles at FF | not yet measured | |
-| SLVT share | at most 25% per level | tile 0.0%, top 0.3%, placed | as above |
-| Hold buffers | under 8% of cell area | not yet measured | |
-| Static IR drop | 1.5% tile + 1.5% top | not yet measured | |
-| Tile outline | ratio 2.3, 56% | 40.93 x 92.34 um, ratio 2.304, 55.8% at floorplan, 60.3% placed | `make check-floorplan-tile` |
+| Setup at SS, 5% OCV | no negative slack | tile -19.9 ps routed (15 endpoints); top +11.1 ps after the clock tree (estimate) | tile sign-off run; `make top-cts` |
+| Hold at SS and FF | met | tile +3.0 ps FF, +19.2 ps SS routed; top +0.2 ps at FF after the tree (estimate) | as above |
+| Port budgets | 425 ps in, 470 ps out, 2.0 ns ring | in the SDC; the top's port paths met after its clock tree (estimate) | `make top-cts` |
+| Clock insertion | at most 595 ps | top 533 ps at SS, the flow's figure after the top's tree (estimate); tile's own tree 222 ps | `make top-cts`; tile sign-off run |
+| Clock skew | 100 ps across the hierarchy, 20 ps between tiles at FF | 57.7 ps at SS, 56.2 ps at FF; neighbouring tiles 0.9 ps at FF; inside the tile 18 ps | `make top-cts`; tile sign-off run |
+| SLVT share | at most 25% per level | tile 5.0% routed, top 0.8% after the clock tree | `make check-cells-tile`; `make top-cts` |
+| Hold buffers | under 8% of cell area | tile 3.58% routed; top not yet measured | `make check-cells-tile` |
+| Static IR drop | 1.5% tile + 1.5% top | tile 0.59%; top not yet measured | tile sign-off run |
+| Tile outline | ratio 2.3, 56% | 40.93 x 92.34 um, ratio 2.304, 55.8% at floorplan, 66.5% routed | `make check-floorplan-tile` |
 | Top regions | 54% | 55.0% west, 55.2% east at floorplan | `make check-floorplan-top` |
 | Plain channels | at most 10 um | 5.0 um between tiles, 9.79 um south, 2.09 um north | as above |
-| Tile size | planned 21,000 cells | 13,781 synthesized, 15,833 placed | `make tile-synth`, `make tile-place` |
+| Tile size | planned 21,000 cells | 13,781 synthesized, 17,589 routed | `make tile-synth`, `make tile-final` |
 | Top's own size | planned 17,000 cells | 19,683 synthesized, 20,555 placed | `make top-synth`, `make top-place` |
-| Array checks | straight hops, no signal over a tile | not yet measured (M7 blockage over every tile in place) | |
+| Array checks | straight hops, no signal over a tile | pin offsets 0 of 6,524 hops off; routing not yet measured | `make checks` on the placed top |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 19 of 20; tile 29 of 30, 19 of 20 | `signoff --only mutants` |
+| DRC, LVS | clean | tile clean (0 markers beyond the stock ones); top not yet routed | tile sign-off run |
 
 ## Status
+
+The design is not signed off. The tile's whole sign-off run
+(`signoff run signoff/dfm_tile.toml`, figures in `runs/signoff.csv`) ends
+SIGNOFF OPEN: 25 checks pass, among them gatesim, equivalence, crossings,
+DRC, LVS, IR drop and the clock checks, and only setup at SS is short
+(-19.9 ps on the multiplier-digit select, `runs/tile_backend.rst`). The top
+has not been run whole.
 
 Closed:
 
@@ -58,25 +69,36 @@ Closed:
   range and width proofs.
 * Full RTL at `PP_PER_TILE` 5 (chosen from the first synthesis,
   `runs/pp_per_tile.rst`): eight tiles, feeder, head, tail, both buffers on
-  eight SRAMs, ring node, resets and parity reporting.
-* Top-level testbench (eight runs), with coverage and mutants above their
-  bars.
+  eight SRAMs, ring node, resets and parity reporting. A ring node in reset
+  decrements the hop count of unanswered packets, and a core reset spares
+  the parity-report indices (review rows R15 and R16).
+* Top-level testbench (eight runs), with coverage (100% of lines and
+  branches) and mutants above their bars; gate-level simulation passes on
+  both synthesized levels.
 * Constraints for both levels in func and shift mode, sign-off
   configurations with the locked limits, and CI (`make ci`, 14.5 minutes
   in a clean clone with an empty HOME, before the model check was added).
 * Flow through detailed placement for both levels at 943 ps, with the
   floorplan check (`runs/placement.rst`).
-* A ring node in reset decrements the hop count of unanswered packets, and a
-  core reset spares the parity-report indices (review rows R15 and R16).
+* The tile's scan chains, clock tree, routing and GDS, with the scan shift
+  simulation of its four chains (`make tile-scan-shift`).
+* The project's own checks (`make checks`, `make test-checks`): the
+  four-state reset simulation and the tile's SLVT share, hold-buffer area
+  and utilization pass on final data.
 
-Open:
+Open (each with its figure in `signoff/pending`):
 
-* Scan stitching, clock trees, routing, GDS and whole sign-off runs of both
-  levels; every open sign-off item is listed in `signoff/pending`.
-* The project's own scripts for flat timing, insertion and skew, hold-buffer
-  area, SLVT share, the array checks, the scan shift simulation and the
-  four-state reset simulation.
-* RTL freeze.
+* Tile setup at SS: -19.9 ps on 15 endpoints behind the multiplier-digit
+  select, and -0.35 ps on one output against its clock-to-pin budget.
+* Top: scan and clock tree are built and global routing meets timing
+  (estimates on the tile's globally routed views); the detailed route
+  reached 0 markers but stopped at fill, so the top has no final database,
+  GDS or sign-off run yet (`runs/top_backend.rst`). The tile's views must be
+  rewritten from its routed database first.
+* Clock insertion and skew, flat timing and the array checks on final data,
+  and the top's scan shift simulation.
+* `make signoff` (the whole rebuild to GDS with sign-off and the checks),
+  the hand-off views, and RTL freeze.
 
 ## Build
 
@@ -99,5 +121,7 @@ The main make targets are listed below. Every stage writes
 | `make tile-place`, `make tile-abstract` | the tile through detailed placement, and its views |
 | `make top-place` | the top through detailed placement on the tile's views |
 | `make check-floorplan-tile`, `make check-floorplan-top` | floorplan and scan targets of a placed level |
+| `make tile-final`, `make top-groute` | the tile to its final database and GDS; the top through global routing |
+| `make checks`, `make test-checks` | the project's own checks, and each seen failing on its bad input |
 | `bash tb/run.sh` | the top-level testbench, all eight runs |
 | `python3 model/check_model.py` | the reference model against Python's decimal module |
