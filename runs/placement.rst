@@ -29,7 +29,7 @@ hold WNS at FF           -11.2 ps         -16.0 ps
 SLVT share               0.0%             0.3%
 ======================== ================ =========================
 
-Both levels lie within the milestone's margin of -47 ps (5% of the period).
+Both levels lie within the placement target of -47 ps (5% of the period).
 Hold is repaired after the clock tree.
 
 3. Paths
