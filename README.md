@@ -100,6 +100,23 @@ Open (each with its figure in `signoff/pending`):
 * `make signoff` (the whole rebuild to GDS with sign-off and the checks),
   the hand-off views, and RTL freeze.
 
+Known weaknesses, found by reasoning or in the runs and not yet settled:
+
+* The kit's SRAM views give no polarity for `ren_in` and `wen_in`; both are
+  taken as active high, as their names and the kit's behavioural model
+  suggest.
+* The result port's third slot relies on the SRAM holding its read data
+  while `ren_in` is low, which the kit's Liberty does not state.
+* The tile's hold margin at FF is thin (+3.0 ps), and its 130 ps
+  clock-to-pin output budget does not count the inverter behind the QN-only
+  scan flop.
+* The top's chains 4 to 7 cross the die in the south channel with 20
+  repeaters, where the plan keeps only the clock trunk, and the floorplan
+  check's row keep-out item does not yet allow those channel cells.
+* An ECO round of `repair_timing` on the routed tile stopped with RSZ-0074
+  while building buffered nets from global routes, so the tile's setup miss
+  is left to an RTL change of the digit select.
+
 ## Build
 
 The tools below must be installed; `.ci/run` checks for them.
