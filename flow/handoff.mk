@@ -52,15 +52,24 @@ handoff: tile-abstract top-abstract $(TILE)/final.gds $(TOP)/final.gds
 # -----------------------------------------------------------------------------
 # Both levels from the checkout to GDS, then the scan shift simulations,
 # sign-off of each level, the project's own checks and the hand-off views.
-# Each of these runs even when an earlier one fails, and the run fails if
-# any did. The top's sign-off reads the tile's from build/signoff/dfm_tile,
-# and the flat checks read both.
+# The tile's scan flush and sign-off run beside the top's build, on
+# SIDE_THREADS threads, with their output in build/signoff_tile.log. Each
+# of these runs even when an earlier one fails, and the run fails if any
+# did. The top's sign-off reads the tile's from build/signoff/dfm_tile, and
+# the flat checks read both.
+SIDE_THREADS := 4
+
 signoff:
-	$(MAKE) --no-print-directory top-gds tile-abstract
+	$(MAKE) --no-print-directory tile-gds tile-abstract
 	status=0; \
-	$(MAKE) --no-print-directory tile-scan-shift test-scan-shift || status=1; \
+	{ tile=0; \
+	  $(MAKE) --no-print-directory tile-scan-shift test-scan-shift || tile=1; \
+	  signoff run signoff/dfm_tile.toml -j $(SIDE_THREADS) --out build/signoff/dfm_tile || tile=1; \
+	  exit $$tile; } > build/signoff_tile.log 2>&1 & side=$$!; \
+	$(MAKE) --no-print-directory top-gds || status=1; \
+	wait $$side || status=1; \
+	tail -40 build/signoff_tile.log; \
 	$(MAKE) --no-print-directory top-scan-shift test-top-scan-shift || status=1; \
-	signoff run signoff/dfm_tile.toml -j $(THREADS) --out build/signoff/dfm_tile || status=1; \
 	signoff run signoff/dfm.toml -j $(THREADS) --out build/signoff/dfm || status=1; \
 	$(MAKE) --no-print-directory -k checks test-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \

@@ -30,6 +30,13 @@ if {$step eq "repair"} {
   load_stage place_global
   estimate_parasitics -placement
   buffer_ports
+  # Synthesis gives each module one tie cell of each kind; the top's tie-low
+  # in u_front holds 430 tile inputs. Each placed tie cell takes at most
+  # tie_max_fanout loads near it.
+  foreach {cell port} $tie_cells {
+    set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+    repair_tie_fanout -separation $tie_separation -max_fanout $tie_max_fanout $library/$cell/$port
+  }
   repair_design
   repair_timing -setup -repair_tns 100
   global_connect

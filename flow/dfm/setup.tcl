@@ -61,6 +61,10 @@ set strap_clearance 0.100
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set placement_density 0.60
+# Tie cells as synthesis maps them, and the fanout each placed copy takes
+set tie_cells      {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H}
+set tie_separation 0.5
+set tie_max_fanout 16
 
 # -----------------------------------------------------------------------------
 # Macros

@@ -25,11 +25,14 @@ if {$step eq "global"} {
 # Repair
 # -----------------------------------------------------------------------------
 # Both corners are loaded: slew, capacitance and fanout are repaired at each,
-# and setup is judged at SS. Hold waits for the clock tree.
+# and setup is judged at SS. Hold waits for the clock tree. A fanout limit
+# of 16 splits the decoded digit selects, each of which drives 48 AO222
+# loads over the tile's height, before timing repair sizes their drivers.
 if {$step eq "repair"} {
   load_stage place_global
   estimate_parasitics -placement
   buffer_ports
+  set_max_fanout $repair_max_fanout [current_design]
   repair_design
   repair_timing -setup -repair_tns 100
   global_connect

@@ -8,6 +8,9 @@ set ::clock_tree_built 1
 
 set setup_margin 10
 set hold_margin  4
+# The ECO repairs only failing paths: with a margin it also resized loads of
+# long nets whose placement estimate is optimistic (runs/closure.rst 2.8)
+set eco_setup_margin 0
 
 # Each row takes fill of the threshold flavor of its cells' implant
 set fill_cells {}
@@ -99,6 +102,6 @@ if {$step eq "eco"} {
   source $flow_dir/lib/eco.tcl
   load_stage route
   free_scan_enable
-  timing_eco $build_dir/route.spef $setup_margin $hold_margin $fill_cells
+  timing_eco $build_dir/route.spef $eco_setup_margin $hold_margin $fill_cells
   write_db $build_dir/eco.odb
 }

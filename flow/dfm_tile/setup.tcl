@@ -42,6 +42,7 @@ set strap_clearance 0.100
 set signal_layers     M2-M6
 set clock_layers      M4-M6
 set placement_density 0.65
+set repair_max_fanout 16
 
 # -----------------------------------------------------------------------------
 # Macros
