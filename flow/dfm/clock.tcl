@@ -22,6 +22,10 @@ set clock_gate   ICGx4_ASAP7_75t_L
 set leaf_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set trunk_stages 4
 set sram_early_window {5 50}
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+set sram_feed_buffer  BUFx12f_ASAP7_75t_L
+set sram_buffer_delay 80.0
+set sram_clock_tries  6
 
 free_scan_enable
 
@@ -698,32 +702,43 @@ figure clock_balance_buffers $added
 # -----------------------------------------------------------------------------
 # SRAM clock pins
 # -----------------------------------------------------------------------------
-# Each SRAM's clock pins hang on the nearest clock net of its region's tree
-# that arrives between 5 and 50 ps before the region's registers, so that
-# the SRAM inputs meet its 50 ps hold without delay cells. Such a net can
-# lie behind a clock gate; the ECO stage moves those pins ahead of the gate.
+# Each SRAM clock pin takes 25 fF, so each SRAM gets a clock buffer of its
+# own beside its pins, and the pins load no net of the register tree. The
+# SRAM buffers of a column share a feed buffer, which hangs on a net of its
+# region's tree that lies ahead of every clock gate and stands beside that
+# net's driver, so that the net takes one more pin and no more wire. The
+# net is chosen so that the SRAM pins arrive between 5 and 50 ps before the
+# region's registers and the SRAM inputs meet their 50 ps hold without
+# delay cells. Each try measures the delay from the net to the pins, and
+# the next one ranks the nets by it.
 lassign $sram_early_window early_low early_high
 set register_means {}
 dict for {region values} [register_arrivals $setup_corner] {
   dict set register_means $region [mean $values]
 }
+
+# A clock net is ungated when the walk up its buffers ends at a tap buffer
+proc ungated {inst} {
+  if {[string match clock_tap_* [$inst getName]]} {
+    return 1
+  }
+  array set cache {}
+  return [string match clock_tap_* [clock_group [$inst findITerm A] cache]]
+}
+
 set candidates {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clkbuf* [$net getName]] && ![string match clknet* [$net getName]]} {
     continue
   }
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
+  set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
   set inst [$driver getInst]
   if {[string match clock_trunk_* [$inst getName]] || [string match clock_root [$inst getName]]
-      || [string match clock_branch_* [$inst getName]] || [string match clock_pair_* [$inst getName]]} {
+      || [string match clock_branch_* [$inst getName]] || [string match clock_pair_* [$inst getName]]
+      || ![ungated $inst]} {
     continue
   }
   set time [arrival [$inst getName]/Y $setup_corner]
@@ -732,31 +747,121 @@ foreach net [$block getNets] {
   }
   lassign [$inst getLocation] x y
   set region [expr {$x < $west_end ? "west" : "east"}]
-  set lead [expr {[dict get $register_means $region] - $time}]
-  lappend candidates [list $net $region $x $y $lead]
+  lappend candidates [list $net $region $x $y $time]
+}
+puts "SRAM clock candidates: [llength $candidates] ungated nets"
+
+# Columns: the SRAMs of a region with the same x, west to east
+set columns {}
+foreach iterm $srams {
+  dict lappend columns [[[$iterm getInst] getBBox] xMin] $iterm
+}
+
+# Latest arrival at a column's pins
+proc sram_arrival {pins} {
+  global setup_corner
+  set times {}
+  foreach iterm $pins {
+    set time [arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $setup_corner]
+    if {$time eq ""} {
+      error "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend times $time
+  }
+  return [tcl::mathfunc::max {*}$times]
+}
+
+# A clock buffer and its output net
+proc clock_buffer {name master x y} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set net  [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
 }
 
 set sram_leads {}
-foreach iterm $srams {
-  lassign [center [$iterm getBBox]] x y
-  set region [expr {$x < $west_end ? "west" : "east"}]
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate net candidate_region cx cy lead
-    if {$candidate_region ne $region || $lead < $early_low || $lead > $early_high} {
-      continue
-    }
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net $lead]
-    }
+set sram_buffers 0
+set column_index 0
+foreach x_min [lsort -integer [dict keys $columns]] {
+  set pins   [dict get $columns $x_min]
+  set region [expr {$x_min < $west_end ? "west" : "east"}]
+  set mean   [dict get $register_means $region]
+  set feed   [clock_buffer clock_sram_feed_[incr column_index] $sram_feed_buffer 0 0]
+  set feed_net [[$feed findITerm Y] getNet]
+
+  set by_sram {}
+  foreach iterm $pins {
+    dict lappend by_sram [[$iterm getInst] getName] $iterm
   }
-  if {$best eq ""} {
-    error "no clock net of the $region tree arrives $early_low to $early_high ps before its registers"
+  set feed_x 0
+  set feed_y 0
+  dict for {sram sram_pins} $by_sram {
+    set x 0
+    set y 0
+    foreach iterm $sram_pins {
+      lassign [center [$iterm getBBox]] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $sram_pins]}]
+    set y [expr {$y / [llength $sram_pins]}]
+    set buffer [clock_buffer clock_sram_[incr sram_buffers] $sram_clock_buffer $x $y]
+    foreach iterm $sram_pins {
+      $iterm connect [[$buffer findITerm Y] getNet]
+    }
+    [$buffer findITerm A] connect $feed_net
+    incr feed_x $x
+    incr feed_y $y
   }
-  $iterm connect [lindex $best 1]
-  lappend sram_leads [lindex $best 2]
+  set feed_x [expr {$feed_x / [dict size $by_sram]}]
+  set feed_y [expr {$feed_y / [dict size $by_sram]}]
+
+  set delay $sram_buffer_delay
+  set tried {}
+  set chosen ""
+  for {set try 0} {$try < $sram_clock_tries} {incr try} {
+    # The nearest untried net whose lead at the present delay is in the window
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate net candidate_region cx cy time
+      set estimate [expr {$mean - $time - $delay}]
+      if {$candidate_region ne $region || $estimate < $early_low || $estimate > $early_high || $net in $tried} {
+        continue
+      }
+      set distance [expr {abs($cx - $feed_x) + abs($cy - $feed_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net $cx $cy $time]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best distance net cx cy time
+    lappend tried $net
+    [$feed findITerm A] connect $net
+    $feed setLocation $cx [expr {$cy + $row_height}]
+    estimate_parasitics -placement
+    set latest [sram_arrival $pins]
+    set lead   [expr {$mean - $latest}]
+    set delay  [expr {$latest - $time}]
+    puts [format "clock_sram_feed_%d on %s, %.1f um away: arrival %.1f ps, delay %.1f ps, lead %.1f ps" \
+      $column_index [$net getName] [um $distance] $latest $delay $lead]
+    if {$lead >= $early_low && $lead <= $early_high} {
+      set chosen $net
+      break
+    }
+    [$feed findITerm A] disconnect
+  }
+  if {$chosen eq ""} {
+    error "SRAM column $column_index: no ungated net of the $region tree brings its clock pins $early_low to $early_high ps before the registers"
+  }
+  lappend sram_leads $lead
 }
+figure sram_clock_buffers $sram_buffers
 figure sram_clock_lead_min_ps [format %.1f [tcl::mathfunc::min {*}$sram_leads]]
 figure sram_clock_lead_max_ps [format %.1f [tcl::mathfunc::max {*}$sram_leads]]
 

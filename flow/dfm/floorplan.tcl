@@ -135,7 +135,9 @@ foreach {name value} [list west_cell_area $west_area east_cell_area $east_area \
 # Rows in the regions
 # -----------------------------------------------------------------------------
 # Rows stop at the channel beside tile 0 and start again past tile 7, so the
-# tile row and its channels stay free of cells.
+# tile row and its channels stay free of cells. The row at the core's north
+# edge is left out: the M5 straps stop short of the north pins, so its
+# upper rail would reach the grid only along its own length.
 set core       [$block getCoreArea]
 set west_limit [expr {round($west_end * $dbu)}]
 set east_limit [expr {round($east_start * $dbu)}]
@@ -146,6 +148,9 @@ foreach row [$block getRows] {
   set orient [$row getOrient]
   lassign [$row getOrigin] x y
   odb::dbRow_destroy $row
+  if {$y + [$site getHeight] >= [$core yMax]} {
+    continue
+  }
   set west_sites [expr {($west_limit - $x) / $step}]
   set east_x     [expr {$x + int(ceil(double($east_limit - $x) / $step)) * $step}]
   set east_sites [expr {([$core xMax] - $east_x) / $step}]

@@ -220,9 +220,10 @@ if {$step eq "detail"} {
 # -----------------------------------------------------------------------------
 # Timing ECO
 # -----------------------------------------------------------------------------
-# An SRAM clock pin that the clock stage hung on a net behind a clock gate
-# moves to the net that feeds that gate, which arrives a little earlier and
-# runs whenever the clock does.
+# The clock stage drives the SRAM clock pins from buffers ahead of every
+# clock gate. This edit stays as a guard: an SRAM clock pin found behind a
+# clock gate moves to the net that feeds that gate, which arrives a little
+# earlier and runs whenever the clock does. The figure counts the pins moved.
 proc ungate_sram_clocks {} {
   global sram_master
   set moved 0
