@@ -97,6 +97,46 @@ proc slow_output_buffers {margin} {
 # estimated from placement, since rebuffering them from global routes stops
 # with RSZ-0074 on a routed database. For the same reason setup is repaired
 # by sizing and threshold swaps alone.
+# Detailed routing of the ECO. The router can stop with DRT-1231 on a pin
+# whose access a moved neighbour took, on a net that the ECO did not touch.
+# That net's wires are destroyed as well, and the router runs again, up to
+# three times; any other failure, or the same pin again, stops the stage.
+proc route_with_pin_retries {} {
+  set block [ord::get_db_block]
+  set seen {}
+  for {set round 0} {$round <= 3} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      figure eco_route_retries $round
+      return
+    }
+    set pins {}
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      lappend pins [string map {\\ {}} $pin]
+    }
+    if {$round == 3 || [llength $pins] == 0} {
+      error "detailed routing failed: $message"
+    }
+    foreach pin $pins {
+      if {$pin in $seen} {
+        error "pin $pin has no access point again"
+      }
+      lappend seen $pin
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "pin $pin without access point is not found on a net"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "rerouting [[$iterm getNet] getName]: $pin had no access point"
+    }
+  }
+}
+
 proc timing_eco {spef_file setup_margin hold_margin fill_cells {edits {}}} {
   remove_fillers
   global_route -start_incremental
@@ -131,7 +171,7 @@ proc timing_eco {spef_file setup_margin hold_margin fill_cells {edits {}}} {
   }
   global_route -end_incremental -verbose
 
-  detailed_route -droute_end_iter 64 -verbose 1
+  route_with_pin_retries
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
