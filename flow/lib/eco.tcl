@@ -113,8 +113,9 @@ proc route_with_pin_retries {} {
       return
     }
     set pins {}
+    # The router names the pin as the database does, escapes included
     foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-      lappend pins [string map {\\ {}} $pin]
+      lappend pins $pin
     }
     if {$round == 3 || [llength $pins] == 0} {
       error "detailed routing failed: $message"
