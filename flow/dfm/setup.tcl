@@ -49,7 +49,11 @@ set synchronizer_flops {*_sync/*}
 # -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
-set m5_strap      {width 0.120 spacing 0.072 pitch 5.400 offset 2.700}
+# M5 straps every 2.7 um: rows that end at an SRAM halo or at the tile row
+# reach the grid within that distance along their rails (a static drop
+# estimate of the clocked trial fell from 26.7 mV to 7.0 mV on VSS against
+# a 5.4 um pitch, for 2.7% of M5's routing resource)
+set m5_strap      {width 0.120 spacing 0.072 pitch 2.700 offset 1.350}
 set m6_strap      {width 0.288 spacing 0.096 pitch 5.400 offset 2.700}
 set m7_strap      {width 0.544 spacing 0.512 pitch 10.800 offset 5.400}
 set sram_m5_strap {width 0.120 spacing 0.072 pitch 2.160 offset 1.080}
