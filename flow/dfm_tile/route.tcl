@@ -8,9 +8,13 @@ set ::clock_tree_built 1
 
 set setup_margin 10
 set hold_margin  4
-# The ECO repairs only failing paths: with a margin it also resized loads of
-# long nets whose placement estimate is optimistic (runs/closure.rst 2.8)
+# The ECO repairs only failing setup paths: with a margin it also resized
+# loads of long nets whose placement estimate is optimistic (runs/closure.rst
+# 2.8). Its hold margin is wider than the routing stage's: with both corners
+# in one session the flow read input-to-register hold at FF 4.8 ps better
+# than sign-off, one corner a session, did (runs/rebuild.rst)
 set eco_setup_margin 0
+set eco_hold_margin  10
 
 # Each row takes fill of the threshold flavor of its cells' implant
 set fill_cells {}
@@ -102,6 +106,6 @@ if {$step eq "eco"} {
   source $flow_dir/lib/eco.tcl
   load_stage route
   free_scan_enable
-  timing_eco $build_dir/route.spef $eco_setup_margin $hold_margin $fill_cells
+  timing_eco $build_dir/route.spef $eco_setup_margin $eco_hold_margin $fill_cells
   write_db $build_dir/eco.odb
 }
