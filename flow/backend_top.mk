@@ -34,7 +34,7 @@ $(TOP)/route.odb: $(TOP)/groute.odb flow/dfm/route.tcl $(TOP_FLOW)
 $(TOP)/eco.odb: $(TOP)/route.odb flow/dfm/route.tcl $(TOP_FLOW)
 	$(TOP_BACKEND_ENV) STEP=eco $(call run,$(OPENROAD) flow/dfm/route.tcl,$(TOP)/eco.log)
 
-$(TOP)/final.odb: $(TOP)/eco.odb flow/dfm/final.tcl $(TOP_FLOW)
+$(TOP)/final.odb: $(TOP)/eco.odb flow/dfm/final.tcl flow/dfm/hops.tcl $(TOP_FLOW)
 	$(TOP_BACKEND_ENV) STEP=final $(call run,$(OPENROAD) flow/dfm/final.tcl,$(TOP)/final.log)
 
 $(TOP)/final.v $(TOP)/final.def: $(TOP)/final.odb
