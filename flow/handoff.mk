@@ -56,7 +56,8 @@ handoff: tile-abstract top-abstract $(TILE)/final.gds $(TOP)/final.gds
 # SIDE_THREADS threads, with their output in build/signoff_tile.log. Each
 # of these runs even when an earlier one fails, and the run fails if any
 # did. The top's sign-off reads the tile's from build/signoff/dfm_tile, and
-# the flat checks read both.
+# the flat checks read both. Both sign-off runs record their figures in
+# runs/signoff.csv.
 SIDE_THREADS := 4
 
 signoff:
@@ -64,13 +65,13 @@ signoff:
 	status=0; \
 	{ tile=0; \
 	  $(MAKE) --no-print-directory tile-scan-shift test-scan-shift || tile=1; \
-	  signoff run signoff/dfm_tile.toml -j $(SIDE_THREADS) --out build/signoff/dfm_tile || tile=1; \
+	  signoff run signoff/dfm_tile.toml -j $(SIDE_THREADS) --record --out build/signoff/dfm_tile || tile=1; \
 	  exit $$tile; } > build/signoff_tile.log 2>&1 & side=$$!; \
 	$(MAKE) --no-print-directory top-gds || status=1; \
 	wait $$side || status=1; \
 	tail -40 build/signoff_tile.log; \
 	$(MAKE) --no-print-directory top-scan-shift test-top-scan-shift || status=1; \
-	signoff run signoff/dfm.toml -j $(THREADS) --out build/signoff/dfm || status=1; \
+	signoff run signoff/dfm.toml -j $(THREADS) --record --out build/signoff/dfm || status=1; \
 	$(MAKE) --no-print-directory -k checks test-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

@@ -14,16 +14,16 @@ dfm,synth_cells,19683
 dfm,timed_endpoints,35360
 dfm,wire_length_um,191146
 dfm_tile,bench_throughput_pct,100
-dfm_tile,cell_area_um2,2403.96
+dfm_tile,cell_area_um2,2419.92
 dfm_tile,core_area_um2,3658.41
 dfm_tile,die_area_um2,3779.66
 dfm_tile,excepted_endpoints,2
 dfm_tile,exceptions,2
-dfm_tile,hold_slack_ns,0.002982
+dfm_tile,hold_slack_ns,0.00522
 dfm_tile,max_delays_ns,0.06
 dfm_tile,period_ns,0.943
-dfm_tile,power_mw,11.3102
-dfm_tile,setup_slack_ns,-0.013846
+dfm_tile,power_mw,11.3651
+dfm_tile,setup_slack_ns,0.008611
 dfm_tile,synth_cells,13781
 dfm_tile,timed_endpoints,12479
-dfm_tile,wire_length_um,80962.5
+dfm_tile,wire_length_um,83435.9

@@ -26,6 +26,7 @@ set sram_clock_buffer BUFx16f_ASAP7_75t_L
 set sram_feed_buffer  BUFx12f_ASAP7_75t_L
 set sram_buffer_delay 80.0
 set sram_clock_tries  6
+set leaf_span_max     30.0
 
 free_scan_enable
 
@@ -505,6 +506,105 @@ clock_tree_synthesis \
   -sink_clustering_size 40 \
   -sink_clustering_max_diameter 60
 
+detailed_placement
+
+# The tree builder can leave a leaf net over a long, narrow strip, such as
+# the registers between the two west SRAM columns: one BUFx8 drove 28 flops
+# over 90 um and gave 74.8 ps of clock slew at TT, against 60 ps. A leaf net
+# whose sinks spread over more than leaf_span_max in x or y is split along
+# that axis into equal parts, each driven by a copy of its buffer that hangs
+# on the same parent net, beside the part's sinks.
+proc split_leaf_nets {span_max} {
+  global block
+  set split 0
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis   [expr {$height > $width ? 2 : 1}]
+    set span   [um [expr {max($width, $height)}]]
+    if {$span <= $span_max} {
+      continue
+    }
+    set parts  [expr {int(ceil($span / $span_max))}]
+    set sinks  [lsort -integer -index $axis $sinks]
+    set size   [expr {int(ceil(double([llength $sinks]) / $parts))}]
+    set parent [[$buffer findITerm A] getNet]
+    for {set part 1} {$part < $parts} {incr part} {
+      set group [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+      if {[llength $group] == 0} {
+        continue
+      }
+      set name  [$net getName]_part$part
+      set copy  [odb::dbInst_create $block [$buffer getMaster] $name]
+      set output [odb::dbNet_create $block $name]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $parent
+      [$copy findITerm Y] connect $output
+      set cx 0
+      set cy 0
+      foreach sink $group {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $output
+        incr cx $x
+        incr cy $y
+      }
+      $copy setLocation [expr {$cx / [llength $group]}] [expr {$cy / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      incr split
+    }
+    # The first part stays on the net's own buffer, which moves beside it
+    set group [lrange $sinks 0 [expr {$size - 1}]]
+    set cx 0
+    set cy 0
+    foreach sink $group {
+      incr cx [lindex $sink 1]
+      incr cy [lindex $sink 2]
+    }
+    $buffer setLocation [expr {$cx / [llength $group]}] [expr {$cy / [llength $group]}]
+    puts [format "split %s: %d sinks over %.1f um into %d parts" [$net getName] [llength $sinks] $span $parts]
+  }
+  figure clock_leaf_splits $split
+}
+split_leaf_nets $leaf_span_max
+
+# A BUFx8 leaf with 40 flops in 17 by 20 um still gave 64 ps at SS, so every
+# leaf buffer is taken up to the largest of the tree's buffers
+proc upsize_leaf_buffers {master_name} {
+  global block db
+  set master [$db findMaster $master_name]
+  set sized 0
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] getMaster] eq $master} {
+      continue
+    }
+    [$driver getInst] swapMaster $master
+    incr sized
+  }
+  figure clock_leaf_upsized $sized
+}
+upsize_leaf_buffers [lindex $leaf_buffers end]
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

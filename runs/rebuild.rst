@@ -1,0 +1,107 @@
+=====================================
+Rebuild from an Empty Build Folder
+=====================================
+
+1. Run
+======
+
+``make signoff`` started at commit 871b542 in a checkout with an empty
+build folder (8 threads; the tile's scan flush and sign-off beside the
+top's build on 4). Its tile ECO stage stopped with DRT-1231, a pin without
+an access point on a net that the ECO had not touched (section 2.4), and
+then once more in the retry that commit 49ba86d added, which looked for
+the pin without its escapes; commit 6cb9a82 mended that. These commits
+change ``flow/lib/eco.tcl`` alone, and each time ``make signoff`` was
+started again in the same folder with the earlier stages' outputs kept,
+since their inputs had not changed in content. The top's stages started
+after commit d8610ea and read its scripts, the final stage those of commit
+18f5ccc. The top's clock stage and grid were first tried on a copy of the
+top placed on views of the placed tile (``trial`` below), whose figures
+decided the scripts and are not results.
+
+Sign-off of the tile in that run (``build/signoff_tile.log``) failed on
+hold at FF by 0.8 ps at four input-to-register endpoints (section 2.5) and
+on its record. The tile's ECO was then run again with a hold margin of
+10 ps (commit 06473b9), with its final database, GDS and views, at
+8 threads while the top was at its routing stage, and the tile's whole
+sign-off ran again with ``--record``. The tile's LEF came out unchanged, so
+the top, placed and routed on the first views, kept its layout; its ECO
+and final stages read the new views.
+
+2. Causes and Fixes
+===================
+
+2.1 Multiplier-Digit Select
+---------------------------
+
+``set_max_fanout 16`` ahead of placement repair (``flow/dfm_tile/place.tcl``)
+splits the digit selects, and the ECO now repairs setup with no margin, so
+it touches only failing paths. The routed tile read +10.0 ps at SS in the
+flow against +2.3 ps in the previous run, and the ECO left setup alone.
+
+2.2 SRAM Clocks
+---------------
+
+Each SRAM clock pin takes 25 fF. The clock stage now gives each SRAM a
+BUFx16f beside its pins and each column of SRAMs a BUFx12f feed, hung on a
+net of its region's tree ahead of every clock gate
+(``flow/dfm/clock.tcl``). Each try measures the delay from that net to the
+pins and ranks the next candidates by it. In the trial, BUFx8 and BUFx4
+buffers gave 104 to 129 ps of delay and 87 ps of slew at SS on the SRAM
+buffers' outputs; BUFx16f and BUFx12f gave 68 to 87 ps and 52 ps. The ECO's
+move of gated SRAM clock pins stays as a guard.
+
+2.3 Grid at Row Ends and the North Row
+--------------------------------------
+
+A static drop estimate in OpenROAD (``analyze_power_grid`` at TT, the SRAMs
+at 3 mW and the tiles at 11.3 mW each, input activity 0.2; not sign-off's
+analysis) found two weak places in the top's grid. The row at the core's
+north edge had a VSS rail that no M5 strap reached, since the straps stop
+short of the north pins: 21.3 mV at placement, and 7.0 mV once that row
+was left out (``flow/dfm/floorplan.tcl``). Rows that end at an SRAM halo or
+at the tile row ran up to 5 um of rail to the next strap: after the clock
+tree, 26.7 mV on VSS at a repair buffer beside the tile row and 9.5 mV
+beside the SRAM clock buffers. With M5 straps every 2.7 um in place of
+5.4 um the same trial read 7.0 mV on VSS and 6.1 mV on VDD, the SRAMs' own
+drop being about 5.4 mV. Global routing of the trial then used 13.5% of
+M5 against 13.0%, with no overflow either way.
+
+2.4 ECO Routing and Pin Access
+------------------------------
+
+The tile ECO's router stopped with DRT-1231 on ``mcand3_first[82]``'s scan
+enable pin, whose access a moved neighbour had taken. The ECO now reads
+the router's log for such pins, destroys their nets' wires and routes
+again, up to three times (``route_with_pin_retries`` in
+``flow/lib/eco.tcl``). Both tile ECOs needed one retry.
+
+2.5 Tile Input Hold
+-------------------
+
+Sign-off of the first tile found hold at FF -0.8 ps from ``retired_in`` to
+the ``retired_first`` registers, where the flow had read +4.0 ps. Those
+inputs are budgeted against a register behind the other clock gate, 30 ps
+earlier than the capturing register, and the flow judged both corners in
+one session. The tile's ECO now repairs hold to 10 ps.
+
+2.6 Tie Cells
+-------------
+
+The top's placement repair now runs ``repair_tie_fanout`` on the tie-low
+and tie-high cells that synthesis gives each module once
+(``flow/dfm/place.tcl``), in place of one tie-low cell with 430 loads.
+
+2.7 Hops off Their Track
+------------------------
+
+The routed top had 14 of its 6,524 hops off their track again: bit 124 of
+``retired`` at each of the seven tile boundaries jogged one M6 track, and
+one bit of ``sum_s`` jogged on M4. On the routed database, no shape of
+another net lay on those tracks between the pins. The final stage now draws
+such a hop again as one straight wire on its pins' layer
+(``flow/dfm/hops.tcl``), after checking that no other net has a shape on
+that layer within one spacing of the track; ``make test-check-hops`` sees
+the check stop on a track that a wire of another net takes. On the routed
+database of this run the redrawing left 0 of the 6,524 hops off their
+track in the array check.
