@@ -707,7 +707,11 @@ tile's internal insertion as extra delay, so that top flops and tile flops
 receive the clock together.
 
 The SRAM clock pins hang on the register trees of the two regions, on a
-branch that arrives up to 50 ps early. The SRAM inputs then meet the SRAM's
+branch that arrives 5 to 50 ps early. Each SRAM has a clock buffer of its
+own beside its pins, since each clock pin takes 25 fF, and each column of
+SRAMs a feed buffer on a net of its region's tree ahead of every clock
+gate, so that an SRAM is clocked whenever the core clock runs and loads no
+register net. The SRAM inputs then meet the SRAM's
 hold of 50 ps without delay cells (review finding R12), and the paths into
 the SRAMs give up the same 50 ps of setup, which leaves them
 943 - 28 - 50 - 50 = 815 ps. The 64 write-mask inputs of each SRAM are tied

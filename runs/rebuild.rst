@@ -105,3 +105,63 @@ that layer within one spacing of the track; ``make test-check-hops`` sees
 the check stop on a track that a wire of another net takes. On the routed
 database of this run the redrawing left 0 of the 6,524 hops off their
 track in the array check.
+
+2.8 Top Clock Slew at Leaf Nets
+-------------------------------
+
+Sign-off of the first pass of the top (section 3) failed only on clock
+slew at TT: 74.8 ps against 60 ps on 57 clock pins of
+``u_operand_buffer/sram_write_data``, whose leaf net ran one BUFx8 to 28
+flops over 90 um between the two west SRAM columns. A smaller sink
+clustering diameter (30 um against 60 um) left that net as it was. The
+clock stage now splits a leaf net whose sinks spread over more than 30 um
+among copies of its buffer on the same parent net (28 copies), and takes
+every leaf buffer to BUFx12 (108 buffers), since a BUFx8 with 40 flops in
+17 by 20 um still gave 64 ps at SS. On placement estimates at SS the worst
+register clock slew fell from 80.9 ps (195 pins over 60 ps) to 50.7 ps
+(none over), with skew 48.1 ps against 49.3 ps and insertion 494.3 ps
+against 495.1 ps.
+
+3. Results
+==========
+
+3.1 Tile
+--------
+
+The tile's flow figures by stage (setup at SS, hold at FF; from ``route``
+on extracted parasitics) are given below.
+
+============ ===============================================
+Stage        Tile
+============ ===============================================
+placement    -5.5 / -11.2 ps, 16,080 cells
+clock tree   -3.7 / +1.7 ps, 17,384 cells
+global route +5.0 / +1.8 ps, overflow 0, 17,395 cells
+route        0 markers, 14 min; +10.0 / +3.5 ps
+ECO          hold margin 10 ps: 766 nets, one retry after DRT-1231,
+             19 min
+final        +10.0 / +9.0 ps, 17,778 cells, hold buffers 4.7% of area
+============ ===============================================
+
+Its whole sign-off run (``signoff run signoff/dfm_tile.toml --record``,
+``runs/excerpts/dfm_tile_signoff_rebuild.txt``) ended SIGNOFF PASS with 26
+checks passed and none open: setup +8.6 ps at SS, hold +5.2 ps at FF,
+clock latency 219.7 ps at SS, skew 24.1 ps, clock slew 22.3 ps, port skew
+13.9 ps, IR drop 0.53%, DRC and router violations 0, 17,778 cells in
+2,419.9 um2 (66.8%), 11.37 mW in the workload at TT, mutants 96.7% and
+95.0% in control.
+
+3.2 Top, First Pass
+-------------------
+
+The top's first pass was placed, clocked and routed on the tile views of
+the first tile ECO, and its ECO and final stage read the views of the
+second (section 1). Its sign-off (a copy of ``signoff/dfm.toml`` that names
+its files, ``runs/excerpts/dfm_signoff_first_pass.txt``) passed 28 checks:
+setup +7.7 ps at SS, hold +3.7 ps at FF, IR drop 0.93%, DRC 0 violations,
+LVS, macros, electrical, levels and goals among them. It failed clock slew
+(section 2.8) and its record, which that copy's name lacks. Its flow
+figures: clock skew 49.3 ps and insertion 495.1 ps at SS; global route
+-8.0 / +3.7 ps; route 0 markers in 34 min, +7.7 / -2.5 ps; ECO to a 4 ps
+hold margin, 60 nets; 14 hops redrawn straight in the final stage; final
++7.7 / +0.8 ps, 23,379 cells, 177.3 mW.
