@@ -8,6 +8,14 @@ set ::clock_tree_built 1
 
 set setup_margin 5
 set hold_margin  4
+# The ECO's hold margin is wider: with both corners in one session the
+# final stage read hold at FF +2.0 ps where sign-off, one corner a session,
+# read -4.6 ps from res_ready (runs/rebuild.rst 2.9)
+set eco_hold_margin 10
+# Placement repair left BUFx10 drivers with over 100 loads, whose slew at FF
+# reached 0.3227 ns against the kit's 0.32 ns; the ECO sizes such drivers up
+set eco_fanout_min    64
+set eco_fanout_driver BUFx16f_ASAP7_75t_L
 
 # Repair leaves cells of all three flavors, and each gap takes fill of the
 # flavor beside it
@@ -248,13 +256,41 @@ proc ungate_sram_clocks {} {
   figure sram_clock_pins_ungated $moved
 }
 
+# A buffer that drives at least eco_fanout_min loads and is smaller than
+# eco_fanout_driver takes that master. The figure counts the buffers sized.
+proc size_fanout_drivers {} {
+  global eco_fanout_min eco_fanout_driver
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $eco_fanout_driver]
+  set sized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $eco_fanout_min} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if {![string match BUF* $name] || [$inst isDoNotTouch]
+        || [[$inst getMaster] getWidth] >= [$master getWidth]} {
+      continue
+    }
+    $inst swapMaster $master
+    puts "sized [$inst getName] from $name, [llength [$net getITerms]] pins on [$net getName]"
+    incr sized
+  }
+  figure fanout_drivers_sized $sized
+}
+
 # The last setup and hold misses are repaired on the extracted database, and
 # the rerouted nets are checked again for wires over a tile.
 if {$step eq "eco"} {
   source $flow_dir/lib/eco.tcl
   load_stage route
   free_scan_enable
-  timing_eco $build_dir/route.spef $setup_margin $hold_margin $fill_cells ungate_sram_clocks
+  timing_eco $build_dir/route.spef $setup_margin $eco_hold_margin $fill_cells {ungate_sram_clocks; size_fanout_drivers}
 
   write_def $build_dir/eco.def
   check_over_tiles wires $build_dir/eco.def
