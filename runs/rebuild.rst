@@ -122,6 +122,18 @@ register clock slew fell from 80.9 ps (195 pins over 60 ps) to 50.7 ps
 (none over), with skew 48.1 ps against 49.3 ps and insertion 494.3 ps
 against 495.1 ps.
 
+2.9 Top Hold and Slew at FF
+---------------------------
+
+Sign-off of the rebuilt top (section 3.3) found hold at FF -4.6 ps from
+``res_ready`` to ``u_result_buffer/skid_valid``, where the final stage,
+with both corners in one session, read +2.0 ps as the worst hold of the
+whole top, and slew at FF 0.3227 ns against 0.32 ns on two loads of a
+BUFx10 from placement repair with 118 loads in ``u_front``. The top's ECO
+now repairs hold to 10 ps, as the tile's does, and sizes every buffer with
+more than 64 loads to BUFx16f (``size_fanout_drivers`` in
+``flow/dfm/route.tcl``, 10 buffers of 66 to 118 loads).
+
 3. Results
 ==========
 
