@@ -28,6 +28,22 @@ sign-off ran again with ``--record``. The tile's LEF came out unchanged, so
 the top, placed and routed on the first views, kept its layout; its ECO
 and final stages read the new views.
 
+The top's sign-off on that first pass failed on clock slew (section 2.8).
+While it ran, a later ``make`` step found the tile's new views newer than
+the top's floorplan and rebuilt the top from its floorplan on them; the
+first pass's final files were kept in ``build/dfm_v1`` for its sign-off.
+``make signoff`` was then stopped and started again at commit 062e4cd
+(leaf splitting in the clock stage), which rebuilt the top from its clock
+stage onward, ran the top's scan flush, both sign-off runs with
+``--record``, the own checks and the hand-off views. Its top sign-off
+failed on hold at FF on one endpoint and on slew at FF on two pins
+(section 2.9). The top's ECO stage of commit ff05e96 was run on that
+routed database outside ``make``, with the same scripts and environment at
+8 threads, and its database was taken into the build folder; ``make
+top-gds``, the top's scan flush, ``signoff run signoff/dfm.toml --record``,
+``make checks test-checks`` and ``make handoff`` then ran by hand, as the
+last steps of ``make signoff`` do.
+
 2. Causes and Fixes
 ===================
 
@@ -177,3 +193,48 @@ figures: clock skew 49.3 ps and insertion 495.1 ps at SS; global route
 -8.0 / +3.7 ps; route 0 markers in 34 min, +7.7 / -2.5 ps; ECO to a 4 ps
 hold margin, 60 nets; 14 hops redrawn straight in the final stage; final
 +7.7 / +0.8 ps, 23,379 cells, 177.3 mW.
+
+3.3 Top, Rebuilt
+----------------
+
+The top rebuilt on the second tile views with leaf splitting (commit
+062e4cd) read, in the flow: clock skew 48.1 ps and insertion 494.3 ps at
+SS, SRAM clock leads 10.8 to 39.9 ps; global route +4.7 / +4.0 ps; route
+0 markers in 26 min, +22.2 / -3.7 ps; ECO to a 4 ps hold margin, 68 nets;
+14 hops redrawn; final +13.1 / +2.0 ps, 23,355 cells. Its sign-off in
+``make signoff`` (``runs/excerpts/dfm_signoff_rebuild_interim.txt``) passed
+27 checks, clock slew among them (51.9 ps at TT), and failed slack (hold
+-4.6 ps at FF from ``res_ready``) and electrical (slew 0.3227 ns at FF on
+two pins), section 2.9. The own checks on it passed every item.
+
+3.4 Top, Final
+--------------
+
+The ECO of commit ff05e96 on the same routed database sized 10 buffers,
+repaired hold to 10 ps on its estimates (1,310 nets, one retry after
+DRT-1231, 37 min) and read setup +19.1 ps; the final stage redrew 14 hops
+and read +12.9 / +1.7 ps, 23,962 cells, hold buffers 3.4% of cell area.
+
+Its whole sign-off (``signoff run signoff/dfm.toml --record``,
+``runs/excerpts/dfm_signoff_rebuild.txt``) ended SIGNOFF FAIL on slack
+alone, with 28 checks passed: hold at FF -4.7 ps and at TT -0.6 ps on one
+endpoint, ``res_ready`` to ``u_result_buffer/skid_valid``, whose input delay
+counts from a register at the mean clock arrival (277.0 ps at FF), 43 ps
+before the capturing east register (320.2 ps); the ECO, with both corners
+in one session, read every hold path above 10 ps. Setup +22.1 ps at SS,
+hold +8.2 ps at SS; clock latency 445.5 ps, skew 65.0 ps, port skew
+37.3 ps, clock slew 52.0 ps at TT; IR drop 0.89% (6.2 mV); electrical,
+macros and levels pass; DRC 0 violations in the 102 of 506 windows that
+the deck ran, LVS clean; mutants 30 of 30 and 19 of 20; 23,962 cells in
+3,404.6 um2, 187,885 um of wire, 177.7 mW in the workload at TT.
+
+The project's own checks on it (``make checks test-checks``): clock
+insertion 491.9 ps at SS and 328.9 ps at FF, skew 66.3 ps and 51.2 ps,
+neighbouring tiles 2.8 ps at FF; flat timing met on every hop, at worst
++96.8 ps setup at SS and +47.6 ps hold at FF; array checks pass with 0 of
+6,524 hops off their track; SLVT 1.9% and 0.8%; hold-buffer area 4.71%
+and 4.60%; utilization 55.0% and 55.2% at floorplan; reset X simulation
+passes. Each check failed on its bad input, the new hop case among them.
+Scan flush of the final top passed its 8 chains and failed on the crossed
+chains (240 of 2,048 bits wrong). ``make handoff`` wrote the views of both
+final levels.

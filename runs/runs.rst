@@ -25,6 +25,10 @@ Run                       Level    Commit    Stage         WNS (ps)  TNS (ps)  H
 ``tile_fanout_trial``     tile     trial     global route  +1.3      0.0       +0.1      0          n/a   n/a         n/a
 ``top_eco``               top      landing   routed, ECO   +26.8     0.0       +3.4      0          0     3,330.7     22,645
 ``top_final``             top      landing   routed, ECO   +23.8     0.0       -26.0     0          0     3,382.0     23,348
+``tile_rebuild``          tile     06473b9   routed, ECO   +8.6      0.0       +5.2      0          0     2,419.9     17,778
+``top_first_pass``        top      d8610ea   routed, ECO   +7.7      0.0       +3.7      0          0     3,351.7     23,379
+``top_rebuild``           top      062e4cd   routed, ECO   +22.2     0.0       -4.6      0          0     3,357.9     23,355
+``top_rebuild_eco``       top      ff05e96   routed, ECO   +22.1     0.0       -4.7      0          0     3,404.6     23,962
 ========================= ======== ========= ============= ========= ========= ========= ========== ===== =========== =======
 
 Area and cells count standard cells without taps, fill or macros. The
@@ -38,7 +42,9 @@ change not yet in the flow. The ``top_cts``, ``top_groute`` and
 ``top_route`` figures are the flow's, on tile views written from the tile's
 globally routed database, and are estimates; ``landing`` is the commit that adds their scripts. The
 ``tile_pp4`` run used the flow scripts before their first commit, and its
-figures decided only the choice of ``PP_PER_TILE``.
+figures decided only the choice of ``PP_PER_TILE``. The last four rows
+come from the rebuild from an empty build folder (``rebuild.rst``), with
+sign-off's figures.
 
 2. Records
 ==========
@@ -50,6 +56,8 @@ figures decided only the choice of ``PP_PER_TILE``.
 * ``top_backend.rst``: the top's scan, clock tree and routing attempt.
 * ``closure.rst``: extraction, tile views, output budget, the timing ECO,
   and the whole sign-off runs of both routed levels.
+* ``rebuild.rst``: both levels rebuilt by ``make signoff`` from an empty
+  build folder, with the fixes that its runs called for.
 
 The pictures ``dfm_tile_place.png`` and ``dfm_place.png`` show the placed
 levels, ``dfm_tile_route.png`` and ``dfm_route.png`` the routed ones, and

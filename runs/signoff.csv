@@ -1,18 +1,18 @@
 name,figure,value
 dfm,bench_throughput_pct,100
-dfm,cell_area_um2,3357.95
+dfm,cell_area_um2,3404.56
 dfm,core_area_um2,46978.9
 dfm,die_area_um2,47336.1
 dfm,excepted_endpoints,248
 dfm,exceptions,10
-dfm,hold_slack_ns,-0.004646
+dfm,hold_slack_ns,-0.00471
 dfm,max_delays_ns,15.943
 dfm,period_ns,0.943
-dfm,power_mw,177.555
-dfm,setup_slack_ns,0.022242
+dfm,power_mw,177.665
+dfm,setup_slack_ns,0.022086
 dfm,synth_cells,19683
 dfm,timed_endpoints,35360
-dfm,wire_length_um,187577
+dfm,wire_length_um,187885
 dfm_tile,bench_throughput_pct,100
 dfm_tile,cell_area_um2,2419.92
 dfm_tile,core_area_um2,3658.41

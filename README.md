@@ -19,15 +19,13 @@ the runs that decided something in `runs/`.
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure and the run that made it (`runs/runs.rst`,
-`runs/closure.rst`). Both levels are routed, and their figures come from the
-whole sign-off runs (`signoff run signoff/<level>.toml --record`, figures in
-`runs/signoff.csv`) and the project's own checks (`make checks`) on the
-routed databases that `runs/closure.rst` describes, built with the scripts
-of commits 9f27565 and c4a47f2 and of the commit that adds that record. The
-RTL is that of commit f598e74. Nothing is signed off: the tile misses setup
-at SS by 13.8 ps, and the top misses hold at FF by 26.0 ps, clock skew, IR
-drop and slew, as the status below lists.
+measured figure and the run that made it. Both levels were rebuilt from an
+empty build folder by `make signoff` (`runs/rebuild.rst`, whose section 1
+gives the commits each stage read; the top's last stages read commit
+062e4cd), and their figures come from the whole sign-off runs of that
+rebuild (`signoff run signoff/<level>.toml --record`, figures in
+`runs/signoff.csv`) and the project's own checks (`make checks`) on its
+final databases. The RTL is that of commit f598e74. The tile is signed off (SIGNOFF PASS); the top misses hold at FF by 4.7 ps on one input endpoint and passes every other check, as the status below lists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,49 +33,40 @@ drop and slew, as the status below lists.
 | Reference model | agrees with IEEE 754-2008 Decimal128 | 238,728 cases, 0 mismatches | `python3 model/check_model.py` |
 | Throughput | one result per cycle | 100.00 results per 100 cycles | bench run `workload` |
 | Latency | at most 27 edges read to write, 2 per tile | 27; 31 edges port to port, checked exactly | bench run `workload` |
-| Setup at SS, 5% OCV | no negative slack | tile -13.8 ps (4 endpoints); top +23.8 ps | tile and top sign-off |
-| Hold at SS and FF | met | tile +3.0 ps FF, +18.9 ps SS; top -26.0 ps FF (27 scan paths), -6.1 ps SS | tile and top sign-off |
-| Port budgets | 425 ps in, 470 ps out, 2.0 ns ring | met at every corner and mode; port-register skew 88.1 ps at SS against 47.2 ps | top sign-off |
-| Clock insertion | at most 595 ps | 552.1 ps at SS, 344.4 ps at FF, over 20,917 flops | `make check-clock-SS`, `check-clock-FF` |
-| Clock skew | 100 ps across the hierarchy, 20 ps between tiles at FF | 135.1 ps at SS, 73.8 ps at FF; neighbouring tiles 2.7 ps at FF | as above |
-| SLVT share | at most 25% per level | tile 4.2%, top 0.9% | `make check-cells-tile`, `check-cells-top` |
-| Hold buffers | under 8% of cell area | tile 3.54%, top 6.04% | as above |
-| Static IR drop | 1.5% tile + 1.5% top | tile 0.67%; top 3.37% on VSS | tile and top sign-off |
-| Tile outline | ratio 2.3, 56% | 40.93 x 92.34 um, ratio 2.304, 55.8% at floorplan, 66.4% routed | `make check-cells-tile` |
-| Top regions | 54% | 55.0% west, 55.2% east at floorplan; 64.9% and 62.2% routed | `make check-cells-top` |
+| Setup at SS, 5% OCV | no negative slack | tile +8.6 ps; top +22.1 ps | tile and top sign-off |
+| Hold at SS and FF | met | tile +5.2 ps FF, +22.4 ps SS; top -4.7 ps FF and -0.6 ps TT on one endpoint (`res_ready`), +8.2 ps SS | tile and top sign-off |
+| Port budgets | 425 ps in, 470 ps out, 2.0 ns ring | met at every corner and mode but the hold of `res_ready` above; port-register skew 37.3 ps at SS | top sign-off |
+| Clock insertion | at most 595 ps | 491.9 ps at SS, 328.9 ps at FF, over 20,917 flops | `make check-clock-SS`, `check-clock-FF` |
+| Clock skew | 100 ps across the hierarchy, 20 ps between tiles at FF | 66.3 ps at SS, 51.2 ps at FF; neighbouring tiles 2.8 ps at FF | as above |
+| Clock slew | 60 ps at TT (sign-off) | tile 22.3 ps; top 52.0 ps | tile and top sign-off |
+| SLVT share | at most 25% per level | tile 1.9%, top 0.8% | `make check-cells-tile`, `check-cells-top` |
+| Hold buffers | under 8% of cell area | tile 4.71%, top 4.60% | as above |
+| Static IR drop | 1.5% tile + 1.5% top | tile 0.53%; top 0.89% | tile and top sign-off |
+| Tile outline | ratio 2.3, 56% | 40.93 x 92.34 um, ratio 2.304, 55.8% at floorplan, 66.8% routed | `make check-cells-tile`, tile sign-off |
+| Top regions | 54% | 55.0% west, 55.2% east at floorplan; 65.0% and 63.0% routed | `make check-cells-top` |
 | Plain channels | at most 10 um | 5.0 um between tiles, 9.79 um south, 2.09 um north | `make check-floorplan-top` |
-| Tile size | planned 21,000 cells | 13,781 synthesized, 17,565 routed | tile sign-off |
-| Top's own size | planned 17,000 cells | 19,683 synthesized, 23,348 routed | top sign-off |
-| Array checks | straight hops, no signal over a tile | pin offsets 0 of 6,524 hops; 14 hops leave their track; 0 wires over a tile | `make check-array` |
-| Flat timing | setup and hold on every tile-to-tile path at SS and FF | every hop met: setup +68.6 ps at SS, hold +52.5 ps at FF at the worst | `make check-flat-*` |
+| Tile size | planned 21,000 cells | 13,781 synthesized, 17,778 routed | tile sign-off |
+| Top's own size | planned 17,000 cells | 19,683 synthesized, 23,962 routed | top sign-off |
+| Array checks | straight hops, no signal over a tile | pin offsets 0 of 6,524 hops; 0 hops leave their track (14 drawn straight by the final stage); 0 wires over a tile | `make check-array` |
+| Flat timing | setup and hold on every tile-to-tile path at SS and FF | every hop met: setup +96.8 ps at SS, hold +47.6 ps at FF at the worst | `make check-flat-*` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 19 of 20; tile 29 of 30, 19 of 20 | sign-off `mutants` |
 | DRC, LVS | clean | tile clean; top 0 violations in the 102 of 506 windows that the deck ran, LVS clean | sign-off `drc`, `lvs` |
-| Power | (for information) | tile 11.3 mW, top 177.0 mW with its tiles and SRAMs, workload at TT | sign-off `power` |
+| Power | (for information) | tile 11.37 mW, top 177.7 mW with its tiles and SRAMs, workload at TT | sign-off `power` |
 
 ## Status
 
-The design is not signed off. Both levels are routed, filled and streamed
-to GDS, and each has had a whole sign-off run on its final database.
+The tile is signed off; the top is not, by one hold endpoint.
 
-* Tile: SIGNOFF OPEN. 25 checks pass, among them gatesim, equivalence,
-  crossings, DRC, LVS, IR drop (0.67%) and the clock checks. Setup at SS is
-  13.8 ps short on four endpoints behind the multiplier-digit select, one
-  BUFx10 that drives 48 loads over the tile's height.
-* Top: SIGNOFF FAIL. 17 checks pass, among them bench, coverage, mutants,
-  DRC, LVS, routing and the constraint checks. Gatesim, equivalence, rtl,
-  crossings, power and constrained passed every item of their own and
-  failed only on pending rows written for the earlier run, which are now
-  removed. Open: hold at FF (-26.0 ps) and port skew where the ECO hung
-  eight SRAM clock pins on the net ahead of the operand buffer's clock
-  gates, clock slew at TT, IR drop on VSS (3.37%), slew on one tie cell with
-  430 loads, the tile LEF that the top was placed with, and the tile's own
-  open run.
-* Own checks: scan flush of both levels (tile 4 chains, top 8 chains of 66
-  to 4,991 flops) passes and fails on its broken cases; reset X simulation,
-  SLVT share, hold-buffer area, utilization, clock insertion and flat timing
-  of every tile-to-tile hop pass; skew over all flops at SS (135.1 ps) and
-  the array check (14 hops that jog one track) fail.
+* Tile: SIGNOFF PASS, 26 checks passed and none open, in the rebuild
+  (`runs/excerpts/dfm_tile_signoff_rebuild.txt`): setup +8.6 ps at SS, hold
+  +5.2 ps at FF, IR drop 0.53%, DRC and LVS clean.
+* Top: SIGNOFF FAIL in the rebuild on slack alone
+  (`runs/excerpts/dfm_signoff_rebuild.txt`): hold at FF -4.7 ps and at TT
+  -0.6 ps on one endpoint, `res_ready` to `u_result_buffer/skid_valid`,
+  now listed in `signoff/pending`. Its other 28 checks pass, among them clocks (skew 65.0 ps, slew 52.0 ps at TT), IR drop (0.89%), electrical, macros, levels, DRC, LVS, gatesim, equivalence and mutants.
+* Own checks on the rebuild's final data (`make checks`): reset X simulation, SLVT share, hold-buffer area, utilization, clock insertion and skew at SS and FF, flat timing of every tile-to-tile hop and the array checks pass, and each fails on its bad input (`make test-checks`).
+  Scan flush of both levels passes and fails on its broken cases.
 
 Closed:
 
@@ -87,32 +76,29 @@ Closed:
   and mutants above their bars at both levels.
 * RTL freeze: the RTL is frozen at commit f598e74. Later RTL changes need a
   reason from a report, a review or a failing test.
-* Flow of both levels from synthesis to GDS with scan, clock trees, routing
-  and a timing ECO stage on the routed database; `make signoff` runs the
-  whole rebuild, both scan flushes, sign-off of both levels, the own checks
-  and the hand-off views. `make handoff` ran on the final databases (GDS,
-  LEF, Liberty at SS, TT and FF each from a session of its own, netlist,
-  SPEF, plain SDC for both modes, and the slow- and fast-corner paths of
-  each level, in `build/handoff`); `make signoff` has not yet been run from
-  a clean checkout.
-* Extraction that reaches the timer, with the kit's via resistances: the
-  flow's final figures now lie within 3 to 4 ps of sign-off's.
+* Flow of both levels from synthesis to GDS with scan, clock trees, routing,
+  a timing ECO stage on the routed database and, at the top, hops drawn
+  straight in the final stage. `make signoff` rebuilds both levels from an
+  empty build folder, runs both scan flushes, sign-off of both levels with
+  `--record`, the own checks and the hand-off views (GDS, LEF, Liberty at
+  SS, TT and FF each from a session of its own, netlist, SPEF, plain SDC
+  for both modes, and the slow- and fast-corner paths of each level, in
+  `build/handoff`). It ran from an empty folder in this rebuild, restarted
+  as `runs/rebuild.rst` section 1 describes.
+* Tile: SIGNOFF PASS (`runs/excerpts/dfm_tile_signoff_rebuild.txt`).
+* Extraction that reaches the timer, with the kit's via resistances.
 
-Open (each with its figure in `signoff/pending`):
+Open:
 
-* Top clock: the ECO stage moves any SRAM clock pin behind a clock gate to
-  the gate's input net, which fixed function but loads that net; the SRAM
-  columns need leaf buffers of their own in the clock stage.
-* Tile setup at SS: the routed tile read +2.3 ps in the flow before its
-  ECO, which resized loads of the select net to reach a 10 ps margin and
-  left -13.8 ps. The next run should repair only failing paths in the ECO,
-  and take `set_max_fanout 16` before placement repair, which reached
-  +1.3 ps at global route against -9.5 ps in a trial (`runs/closure.rst`).
-* Top: tie-cell fanout (`repair_tie_fanout` in the placement stage), the
-  grid beside the west SRAM columns (VSS drop 3.37%), the tile LEF from the
-  routed tile from the floorplan on, and straight hops routed as fixed
-  wires.
-* `make signoff` from a clean checkout.
+* Top hold at FF on `res_ready`: the port's input delay counts from a
+  register at the mean clock arrival, 43 ps before the east registers at
+  FF, and the ECO, which loads SS and FF in one session, read every hold
+  path above its 10 ps margin. The ECO needs the fast corner's port budgets
+  in a session of their own, then one more ECO and sign-off run.
+* The top's last ECO came from a run outside `make` with the committed
+  scripts of commit ff05e96 at 8 threads, taken into the build folder
+  before `make top-gds` (`runs/rebuild.rst` section 1); `make signoff` has
+  not yet run end to end on these scripts without a restart.
 
 Known weaknesses, found by reasoning or in the runs and not yet settled:
 
@@ -121,17 +107,23 @@ Known weaknesses, found by reasoning or in the runs and not yet settled:
   suggest.
 * The result port's third slot relies on the SRAM holding its read data
   while `ren_in` is low, which the kit's Liberty does not state.
-* The tile's hold margin at FF is +3.0 ps. Flat timing read at least
-  +52.5 ps on every hop, but paths inside a tile are not judged there.
+* The flow judges SS and FF in one session and read input-to-register hold
+  at the tile 4.8 ps better than sign-off, one corner a session; the tile's
+  ECO repairs hold to 10 ps for that reason, the top's to 4 ps.
 * The top's chains 4 to 7 cross the die in the south channel with 20
-  repeaters; the floorplan check now allows channel cells below the tiles
-  and counts them (44 in the routed top).
+  repeaters; the floorplan check allows channel cells below the tiles and
+  counts them.
 * The timing ECO re-estimates a net from placement when it resizes one of
-  its loads, so on long nets its own figure is optimistic (the tile's ECO
-  read +6.5 ps and its result extracted to -11.3 ps).
-* Top-level DRC ran on 102 of the die's 506 windows, as sign-off draws them.
+  its loads, so on long nets its own figure is optimistic; it now repairs
+  setup with no margin, so it resizes only failing paths.
+* The final stage draws the hops that the router took off their track
+  without the router; sign-off's routing and DRC checks judge them.
+* The static drop estimates that chose the top's M5 pitch came from
+  OpenROAD with an assumed activity, not from sign-off's analysis.
 * The flow's scan-enable bound at the tile holds the scan-enable tree to one
   functional period, stricter than the shift mode needs.
+* A change of the tile's views makes every stage of the top out of date,
+  even where the tile's LEF is unchanged.
 
 ## Build
 
