@@ -21,8 +21,8 @@ the runs that decided something in `runs/`.
 The table gives each target of the specification against the latest
 measured figure and the run that made it. Both levels were rebuilt from an
 empty build folder by `make signoff` (`runs/rebuild.rst`, whose section 1
-gives the commits each stage read; the top's last stages read commit
-062e4cd), and their figures come from the whole sign-off runs of that
+gives the commits each stage read: the top's clock stage onward read
+commit 062e4cd, its last ECO commit ff05e96), and their figures come from the whole sign-off runs of that
 rebuild (`signoff run signoff/<level>.toml --record`, figures in
 `runs/signoff.csv`) and the project's own checks (`make checks`) on its
 final databases. The RTL is that of commit f598e74. The tile is signed off (SIGNOFF PASS); the top misses hold at FF by 4.7 ps on one input endpoint and passes every other check, as the status below lists.
@@ -64,9 +64,14 @@ The tile is signed off; the top is not, by one hold endpoint.
 * Top: SIGNOFF FAIL in the rebuild on slack alone
   (`runs/excerpts/dfm_signoff_rebuild.txt`): hold at FF -4.7 ps and at TT
   -0.6 ps on one endpoint, `res_ready` to `u_result_buffer/skid_valid`,
-  now listed in `signoff/pending`. Its other 28 checks pass, among them clocks (skew 65.0 ps, slew 52.0 ps at TT), IR drop (0.89%), electrical, macros, levels, DRC, LVS, gatesim, equivalence and mutants.
-* Own checks on the rebuild's final data (`make checks`): reset X simulation, SLVT share, hold-buffer area, utilization, clock insertion and skew at SS and FF, flat timing of every tile-to-tile hop and the array checks pass, and each fails on its bad input (`make test-checks`).
-  Scan flush of both levels passes and fails on its broken cases.
+  listed in `signoff/pending` after that run. Its other 28 checks pass,
+  among them clocks (skew 65.0 ps, slew 52.0 ps at TT), IR drop (0.89%),
+  electrical, macros, levels, DRC, LVS, gatesim, equivalence and mutants.
+* Own checks on the rebuild's final data (`make checks`): reset X
+  simulation, SLVT share, hold-buffer area, utilization, clock insertion
+  and skew at SS and FF, flat timing of every tile-to-tile hop and the
+  array checks pass, and each fails on its bad input (`make test-checks`).
+  The scan flush of both levels passes and fails on its broken cases.
 
 Closed:
 
