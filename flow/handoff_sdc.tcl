@@ -7,5 +7,5 @@
 # by the timer after the routed database is read, so that it stands alone.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
-load_stage final
+load_stage final $build_dir/final.spef
 write_sdc -digits 4 $::env(HANDOFF_SDC)

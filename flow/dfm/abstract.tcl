@@ -8,7 +8,7 @@
 set ::timing_views 1
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/dfm/setup.tcl
-load_stage final
+load_stage final $build_dir/final.spef
 if {[llength $corners] != 1} {
   error "one corner a session, not $corners"
 }

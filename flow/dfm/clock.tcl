@@ -969,11 +969,11 @@ figure sram_clock_lead_max_ps [format %.1f [tcl::mathfunc::max {*}$sram_leads]]
 # Constraints on the built tree
 # -----------------------------------------------------------------------------
 # Port budgets count from the mean clock arrival, so the constraints are read
-# again now that the tree is final.
+# again now that the tree is final, on its estimated parasitics.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $sdc_file
 free_scan_enable
-estimate_parasitics -placement
 
 # Insertion from the clock pin to every register, the tiles' registers at
 # their pin's arrival plus the tile's own minimum and maximum insertion, and

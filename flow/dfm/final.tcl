@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 # -----------------------------------------------------------------------------
 if {$step eq "final"} {
   source $flow_dir/dfm/hops.tcl
-  load_stage eco
+  load_stage eco $build_dir/route.spef
   straighten_hops
   separate_net_names
 

@@ -8,9 +8,11 @@ set ::clock_tree_built 1
 
 set setup_margin 5
 set hold_margin  4
-# The ECO's hold margin is wider: with both corners in one session the
-# final stage read hold at FF +2.0 ps where sign-off, one corner a session,
-# read -4.6 ps from res_ready (runs/rebuild.rst 2.9)
+# The ECO's hold margin is wider: the final stage read hold at FF +2.0 ps
+# where sign-off read -4.6 ps from res_ready (runs/rebuild.rst 2.9), while
+# it chose its port budgets' reference register before the parasitics were
+# read (runs/hold.rst). The margin stays for the TT corner, which the flow
+# does not load, and for the two extractions.
 set eco_hold_margin 10
 # Placement repair left BUFx10 drivers with over 100 loads, whose slew at FF
 # reached 0.3227 ns against the kit's 0.32 ns; the ECO sizes such drivers up
@@ -145,7 +147,7 @@ proc check_over_tiles {source {def_file ""}} {
 # rails. Tiles are macros whose obstructions cover M1 to M6, and M7 is
 # blocked over them, so no top net can be routed across a tile.
 if {$step eq "global"} {
-  load_stage cts
+  load_stage cts placement
   free_scan_enable
 
   set_global_routing_layer_adjustment M2 0.40
@@ -197,7 +199,7 @@ if {$step eq "global"} {
 # Fill goes in ahead of the router, which it does not hinder, so that a
 # failure to fill stops the stage before the long routing run.
 if {$step eq "detail"} {
-  load_stage groute
+  load_stage groute placement
   filler_placement $fill_cells
   check_placement -verbose
 
@@ -288,7 +290,7 @@ proc size_fanout_drivers {} {
 # the rerouted nets are checked again for wires over a tile.
 if {$step eq "eco"} {
   source $flow_dir/lib/eco.tcl
-  load_stage route
+  load_stage route $build_dir/route.spef
   free_scan_enable
   timing_eco $build_dir/route.spef $setup_margin $eco_hold_margin $fill_cells {ungate_sram_clocks; size_fanout_drivers}
 

@@ -10,7 +10,7 @@
 set ::timing_views 1
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/dfm_tile/setup.tcl
-load_stage final
+load_stage final $build_dir/final.spef
 
 # The functional constraints hold the scan enable at 0, which would leave
 # the scan_en feed-through and the scan-enable pins out of the views

@@ -24,12 +24,12 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # Port budgets count from the mean clock arrival, so the constraints are read
-# again now that the tree exists.
+# again now that the tree exists, on its estimated parasitics.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $sdc_file
 free_scan_enable
 
-estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $build_dir/cts.latency
 report_clock_skew
 

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/dfm_tile/setup.tcl
 set ::clock_tree_built 1
-load_stage eco
+load_stage eco $build_dir/route.spef
 separate_net_names
 
 # -----------------------------------------------------------------------------

@@ -10,9 +10,11 @@ set setup_margin 10
 set hold_margin  4
 # The ECO repairs only failing setup paths: with a margin it also resized
 # loads of long nets whose placement estimate is optimistic (runs/closure.rst
-# 2.8). Its hold margin is wider than the routing stage's: with both corners
-# in one session the flow read input-to-register hold at FF 4.8 ps better
-# than sign-off, one corner a session, did (runs/rebuild.rst)
+# 2.8). Its hold margin is wider than the routing stage's: the flow read
+# input-to-register hold at FF 4.8 ps better than sign-off did
+# (runs/rebuild.rst), while it chose its port budgets' reference register
+# before the parasitics were read (runs/hold.rst). The margin stays for the
+# TT corner, which the flow does not load, and for the two extractions.
 set eco_setup_margin 0
 set eco_hold_margin  10
 
@@ -29,7 +31,7 @@ foreach flavor $threshold_flavors {
 # rails. The layer adjustment leaves room on M2 and M3 for pin access in the
 # dense carry-save columns.
 if {$step eq "global"} {
-  load_stage cts
+  load_stage cts placement
   free_scan_enable
 
   set_global_routing_layer_adjustment M2 0.40
@@ -71,7 +73,7 @@ if {$step eq "global"} {
 # Detailed routing and fill
 # -----------------------------------------------------------------------------
 if {$step eq "detail"} {
-  load_stage groute
+  load_stage groute placement
 
   detailed_route \
     -output_drc      $build_dir/route.drc \
@@ -104,7 +106,7 @@ if {$step eq "detail"} {
 # The last setup and hold misses are repaired on the extracted database.
 if {$step eq "eco"} {
   source $flow_dir/lib/eco.tcl
-  load_stage route
+  load_stage route $build_dir/route.spef
   free_scan_enable
   timing_eco $build_dir/route.spef $eco_setup_margin $eco_hold_margin $fill_cells
   write_db $build_dir/eco.odb

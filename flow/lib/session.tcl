@@ -24,12 +24,32 @@ proc apply_settings {} {
 }
 
 # Stage databases carry no constraints, so each stage reads them again.
-proc load_stage {stage} {
+# Once the tree is built, the port budgets count from the register nearest
+# the mean clock arrival, and the constraints choose that register when they
+# are read. They are therefore read first with ideal clocks, then again once
+# the stage's parasitics are in place: "placement" estimates every net, and
+# a SPEF file is read over those estimates, so that nets which changed since
+# its extraction keep an estimate. Read ahead of the parasitics, the choice
+# fell on a register 43 ps from the one that sign-off chose (runs/hold.rst).
+proc load_stage {stage {parasitics ""}} {
   global build_dir sdc_file
   load_libraries
   read_db $build_dir/$stage.odb
+  set tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  if {$tree && $parasitics eq ""} {
+    error "load_stage $stage: a built tree needs its parasitics ahead of the constraints"
+  }
+  set ::clock_tree_built 0
   read_constraints $sdc_file
   apply_settings
+  if {$tree} {
+    estimate_parasitics -placement
+    if {$parasitics ne "placement"} {
+      read_spef $parasitics
+    }
+    set ::clock_tree_built 1
+    read_constraints $sdc_file
+  }
 }
 
 # Verilog keeps nets and instances in one name space, so a net that shares
