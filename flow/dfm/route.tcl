@@ -213,6 +213,10 @@ if {$step eq "detail"} {
   close $report
   figure route_drc_markers $markers
 
+  # The clock and scan stages name some nets after the buffer that drives
+  # them; the ECO's SPEF must tell the two apart
+  separate_net_names
+
   write_def $build_dir/route.def
   check_over_tiles wires $build_dir/route.def
 

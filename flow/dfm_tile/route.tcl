@@ -90,6 +90,8 @@ if {$step eq "detail"} {
   global_connect
   check_supplies {VDD VSS} 1
 
+  # A net named after an instance would reach the ECO's SPEF as its pin
+  separate_net_names
   write_db $build_dir/route.odb
 
   # Extraction drops the router's patches from the database in memory, so

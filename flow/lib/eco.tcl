@@ -142,7 +142,7 @@ proc timing_eco {spef_file setup_margin hold_margin fill_cells {edits {}}} {
   remove_fillers
   global_route -start_incremental
   estimate_parasitics -placement
-  read_spef $spef_file
+  read_parasitics $spef_file
   report_timing_figures ss ff
   set before [cell_snapshot]
   set nets_before [net_snapshot]
@@ -151,7 +151,7 @@ proc timing_eco {spef_file setup_margin hold_margin fill_cells {edits {}}} {
   if {$edits ne ""} {
     uplevel #0 $edits
     estimate_parasitics -placement
-    read_spef $spef_file
+    read_parasitics $spef_file
     report_timing_figures ss ff
   }
 

@@ -22,5 +22,22 @@ proc extract_routed_parasitics {spef_file} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef_file
-  read_spef $spef_file
+  read_parasitics $spef_file
+}
+
+# A SPEF node that the timer cannot match leaves its net without wires and
+# its delays wrong, with only a warning. A net that shares its name with an
+# instance did so: "net:node" reads as a pin of that instance. Every read
+# of the flow's SPEF therefore stops on such a warning.
+proc read_parasitics {spef_file} {
+  utl::teeStringBegin
+  set failed [catch {read_spef $spef_file} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "read_spef $spef_file: $message"
+  }
+  set unmatched [regexp -all -line {^\[WARNING STA-\d+\].* not found\.?$} $log]
+  if {$unmatched > 0} {
+    error "$spef_file: $unmatched nodes, pins or instances not found in the design"
+  }
 }

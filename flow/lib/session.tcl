@@ -45,15 +45,16 @@ proc load_stage {stage {parasitics ""}} {
   if {$tree} {
     estimate_parasitics -placement
     if {$parasitics ne "placement"} {
-      read_spef $parasitics
+      read_parasitics $parasitics
     }
     set ::clock_tree_built 1
     read_constraints $sdc_file
   }
 }
 
-# Verilog keeps nets and instances in one name space, so a net that shares
-# its name with an instance is renamed before the netlist is written
+# Verilog keeps nets and instances in one name space, and SPEF reads
+# "name:node" of such a net as a pin of the instance, so a net that shares
+# its name with an instance is renamed before the routed database is written
 proc separate_net_names {} {
   set block   [ord::get_db_block]
   set renamed 0
