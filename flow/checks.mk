@@ -104,7 +104,8 @@ checks-estimated: estimated-views
 # checking session only. The database cases start from the placed levels,
 # and the flat cases from the views of the flat checks (VIEWS).
 BAD        := $(CHECKS)/bad
-TEST_NAMES := test-check-reset-x test-check-cells test-check-array test-check-hops test-check-clock test-check-flat
+TEST_NAMES := test-check-reset-x test-check-cells test-check-array test-check-hops test-check-clock test-check-flat \
+              test-check-spef
 
 .PHONY: $(TEST_NAMES)
 
@@ -168,3 +169,16 @@ test-check-flat:
 	! FLAT_TOP=$(BAD)/flat/dfm FLAT_TILE=$(VIEWS)/dfm_tile CORNER=SS MODE=func REPORT=$(BAD)/flat.paths \
 	  $(STA) tools/flat/timing_check.tcl > $(BAD)/flat.log 2>&1
 	grep '^FAIL  setup_u_tile3_to_u_tile4 ' $(BAD)/flat.log
+
+# The flow's SPEF read passes the tile's routed SPEF and stops on a copy
+# that names a net the design lacks
+test-check-spef:
+	mkdir -p $(BAD)
+	$(TILE_ENV) LEVEL=dfm_tile DATABASE=$(TILE)/route.odb SPEF=$(TILE)/route.spef \
+	  $(OPENROAD) tools/spef_check.tcl > $(BAD)/spef_good.log 2>&1
+	grep '^PASS  spef_names ' $(BAD)/spef_good.log
+	sed -f tests/cases/spef_unknown_net.sed $(TILE)/route.spef > $(BAD)/spef_unknown_net.spef
+	! cmp -s $(TILE)/route.spef $(BAD)/spef_unknown_net.spef
+	! $(TILE_ENV) LEVEL=dfm_tile DATABASE=$(TILE)/route.odb SPEF=$(BAD)/spef_unknown_net.spef \
+	  $(OPENROAD) tools/spef_check.tcl > $(BAD)/spef_bad.log 2>&1
+	grep '^FAIL  spef_names ' $(BAD)/spef_bad.log
