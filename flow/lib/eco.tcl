@@ -106,10 +106,13 @@ proc route_with_pin_retries {} {
   set seen {}
   for {set round 0} {$round <= 3} {incr round} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -droute_end_iter 64 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc [file join $::build_dir eco.drc] -droute_end_iter 64 -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       figure eco_route_retries $round
+      set report [open [file join $::build_dir eco.drc]]
+      figure eco_route_drc_markers [regexp -all -line {^\s*violation type:} [read $report]]
+      close $report
       return
     }
     set pins {}
@@ -170,7 +173,17 @@ proc timing_eco {spef_file setup_margin hold_margin fill_cells {edits {}}} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -verbose
+  # The repair's new cells can leave a global-route cell or two over
+  # capacity (one on M3 in a trial of the top's ECO with 1,618 changed
+  # nets), which the detailed router resolves locally; the overflow is
+  # reported, and the router's own markers after the last round are counted.
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion -verbose
+  set log [utl::teeStringEnd]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / +\d+ / +(\d+)} $log -> overflow]} {
+    error "incremental global route: no congestion total in its report"
+  }
+  figure eco_groute_overflow $overflow
 
   route_with_pin_retries
   filler_placement $fill_cells
