@@ -85,3 +85,33 @@ on a copy whose first net takes a name that the design lacks.
 
 The ECO run again on that renamed database (6 threads) read setup
 +22.2 ps and hold -8.9 ps at FF before repair.
+
+4. Trial on the Rebuild's Routed Top
+====================================
+
+The rebuild's routed top (its ``route.odb``, nets renamed and extracted
+again as above) took the ECO of commit 6f99ce4 at 6 threads and the final
+stage at 4 threads (the trial of f93650b: 8 and 4 threads, on the
+database as routed), outside ``make``, with the rebuild's tile views; its
+timing alone was then signed off (``signoff run --only timing``).
+
+=================== ================== ====================== ======================
+Figure              Rebuild (ff05e96)  Trial of f93650b       Trial of 6f99ce4
+=================== ================== ====================== ======================
+ECO hold before     n/a                -3.7 ps                -8.9 ps
+ECO changed nets    n/a                1,294                  1,618
+ECO overflow        n/a                n/a                    1 (M3)
+ECO router markers  n/a                n/a                    261
+final stage, flow   +12.9 / +1.7 ps    +6.8 / +1.7 ps         +22.2 / +8.8 ps
+hold buffers        1,298 (3.4%)       1,290 (3.4%)           1,313 (3.5%)
+sign-off setup, SS  +22.1 ps           +22.2 ps               +22.2 ps
+sign-off hold       -4.7 FF, -0.6 TT   -4.7 FF, -0.6 TT       +7.8 ps
+sign-off slack      FAIL               FAIL                   PASS, 42 of 42 items
+=================== ================== ====================== ======================
+
+The flow's figures are setup at SS and hold at FF. The trial of f93650b
+read ``route.spef`` with the 83 nets unmatched (section 3), and the trial
+of 6f99ce4 started from the renamed database. The final stage's hold
+figure now lies within 1 ps of sign-off's. The trials are no sign-off:
+each is one check group on a database that no ``make`` run produced, at
+thread counts other than the flow's 8.
