@@ -290,13 +290,57 @@ proc size_fanout_drivers {} {
   figure fanout_drivers_sized $sized
 }
 
+# An input port under case analysis in the functional constraints gets no
+# port buffer from buffer_ports. The scan enable's port then reaches the
+# tree that repair builds below it, and reached flop enables directly in one
+# build. Such a port gets a buffer beside its pin that takes all its loads,
+# unless each load is a buffer already. The figure counts the ports buffered.
+set eco_port_buffer BUFx4f_ASAP7_75t_R
+proc buffer_input_ports {names} {
+  global eco_port_buffer
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $eco_port_buffer]
+  set buffered 0
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "input port $name not found or unconnected"
+    }
+    set net   [$bterm getNet]
+    set loads [$net getITerms]
+    set logic 0
+    foreach iterm $loads {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        incr logic
+      }
+    }
+    if {$logic == 0} {
+      continue
+    }
+    set inst [odb::dbInst_create $block $master port_buffer_$name]
+    set out  [odb::dbNet_create $block port_buffer_${name}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    set box [$bterm getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    puts "buffered port $name: [llength $loads] loads, $logic of them logic, behind [$inst getName]"
+    incr buffered
+  }
+  figure ports_buffered $buffered
+}
+
 # The last setup and hold misses are repaired on the extracted database, and
 # the rerouted nets are checked again for wires over a tile.
 if {$step eq "eco"} {
   source $flow_dir/lib/eco.tcl
   load_stage route $build_dir/route.spef
   free_scan_enable
-  timing_eco $build_dir/route.spef $setup_margin $eco_hold_margin $fill_cells {ungate_sram_clocks; size_fanout_drivers}
+  timing_eco $build_dir/route.spef $setup_margin $eco_hold_margin $fill_cells {ungate_sram_clocks; size_fanout_drivers; buffer_input_ports scan_en}
 
   write_def $build_dir/eco.def
   check_over_tiles wires $build_dir/eco.def
