@@ -115,3 +115,70 @@ of 6f99ce4 started from the renamed database. The final stage's hold
 figure now lies within 1 ps of sign-off's. The trials are no sign-off:
 each is one check group on a database that no ``make`` run produced, at
 thread counts other than the flow's 8.
+
+5. Rebuild by make signoff at 6f99ce4
+=====================================
+
+``make signoff`` ran from an empty build folder at commit 6f99ce4, at 8
+threads, end to end without a restart, from 16:40 to 19:10 on this
+machine. Figures of the flow are setup at SS and hold at FF; the last
+row is sign-off's.
+
+============ ============================== ==============================
+Stage        Tile                           Top
+============ ============================== ==============================
+clock tree   -3.7 / +1.7 ps, 17,384 cells   -0.1 / +1.2 ps, 23,025 cells
+global route +5.0 / +1.8 ps, overflow 0     -1.1 / +4.0 ps, overflow 0
+route        +10.0 / +3.5 ps, 0 markers,    +16.4 / +0.8 ps, 0 markers,
+             13 min                         26 min, 83 nets renamed
+ECO          970 nets, one DRT-1231 retry,  1,884 nets, no retry,
+             75 router markers left, 14 min 0 router markers, 22 min
+final        +8.2 / +9.0 ps, 17,880 cells   +6.0 / +8.1 ps, 24,088 cells
+sign-off     PASS, 26 checks: setup +8.6,   FAIL on electrical: setup +6.9,
+             hold +9.1 FF (+15.1 TT)        hold +9.4 FF (+17.2 TT)
+============ ============================== ==============================
+
+The top's sign-off found nothing under the pending row on ``res_ready``,
+and failed one electrical item: the ``scan_en`` port met logic with no
+buffer between. The functional constraints hold ``scan_en`` by case
+analysis, so ``buffer_ports`` leaves it unbuffered; in the previous
+rebuild the clock stage's hold repair had put a delay cell at the port,
+and in this one it split the port's loads between a hold buffer, a slew
+buffer and six ring flops' scan enables. Its other checks passed: clock
+skew 37.4 ps, slew 52.3 ps at TT, port skew 20.1 ps, IR drop 0.96%, DRC 0
+in 102 of 506 windows, LVS, gatesim, equivalence, mutants 30 of 30 and 19
+of 20. The tile's ECO router left 75 markers (Metal Spacing, Short, EOL
+keep-out, cut spacing on M1 to M3), and the previous rebuild's logs held
+70 at the tile and 259 at the top; the tile's sign-off DRC (36 of 50
+windows) and LVS passed on both.
+
+6. Port Buffer ECO at 25fb801
+=============================
+
+The top's ECO now gives an input port that reaches logic directly a
+BUFx4f beside its pin (``buffer_input_ports`` in ``flow/dfm/route.tcl``).
+It ran with commit 25fb801 at 8 threads outside ``make`` on the routed top
+of section 5, with that build's tile views, and was taken into the build
+folder (its ``groute.odb`` and ``route.odb`` touched, their scripts
+unchanged in content); ``make top-gds``, the top's scan flush,
+``signoff run signoff/dfm.toml --record``, ``make checks test-checks`` and
+``make handoff`` followed.
+
+==================== ====================================================
+Figure               Top, ECO of 25fb801
+==================== ====================================================
+ECO                  1 port buffered (``scan_en``), 1,894 nets, no retry,
+                     0 router markers, 23 min
+final, flow          +16.4 / +8.8 ps, 24,093 cells, 1,423 hold buffers
+sign-off             FAIL on electrical alone, 28 checks pass
+setup, hold          +16.4 ps SS; +9.7 ps FF, +16.8 ps TT, +29.3 ps SS
+clocks               latency 424.7 ps SS, skew 37.4 ps, slew 52.2 ps TT,
+                     port skew 20.1 ps
+IR drop, DRC, LVS    0.96%; 0 in 102 of 506 windows; clean
+==================== ====================================================
+
+The electrical miss is slew at FF: 0.3379 ns against 0.32 ns on 25 of
+the 117 loads of ``u_front/net1120``, driven by the BUFx16f that the ECO
+sizes up from placement repair's BUFx10. In section 5 the same net,
+routed otherwise, read 0.3038 ns at its worst load. The scan-enable port
+passes.

@@ -29,6 +29,9 @@ Run                       Level    Commit    Stage         WNS (ps)  TNS (ps)  H
 ``top_first_pass``        top      d8610ea   routed, ECO   +7.7      0.0       +3.7      0          0     3,351.7     23,379
 ``top_rebuild``           top      062e4cd   routed, ECO   +22.2     0.0       -4.6      0          0     3,357.9     23,355
 ``top_rebuild_eco``       top      ff05e96   routed, ECO   +22.1     0.0       -4.7      0          0     3,404.6     23,962
+``tile_hold``             tile     6f99ce4   routed, ECO   +8.6      0.0       +9.1      0          0     2,427.4     17,880
+``top_hold``              top      6f99ce4   routed, ECO   +6.9      0.0       +9.4      0          0     3,407.7     24,088
+``top_port_eco``          top      25fb801   routed, ECO   +16.4     0.0       +9.7      0          0     3,408.1     24,093
 ========================= ======== ========= ============= ========= ========= ========= ========== ===== =========== =======
 
 Area and cells count standard cells without taps, fill or macros. The
@@ -42,9 +45,13 @@ change not yet in the flow. The ``top_cts``, ``top_groute`` and
 ``top_route`` figures are the flow's, on tile views written from the tile's
 globally routed database, and are estimates; ``landing`` is the commit that adds their scripts. The
 ``tile_pp4`` run used the flow scripts before their first commit, and its
-figures decided only the choice of ``PP_PER_TILE``. The last four rows
-come from the rebuild from an empty build folder (``rebuild.rst``), with
-sign-off's figures.
+figures decided only the choice of ``PP_PER_TILE``. The rows from
+``tile_rebuild`` to ``top_rebuild_eco`` come from the rebuild from an
+empty build folder (``rebuild.rst``), with sign-off's figures.
+``tile_hold`` and ``top_hold`` are the ``make signoff`` run at 6f99ce4
+from an empty build folder, and ``top_port_eco`` its top with the ECO of
+25fb801, also with sign-off's figures; ``hold.rst`` describes them and the
+cause of the earlier hold miss at the top.
 
 2. Records
 ==========

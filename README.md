@@ -19,13 +19,19 @@ the runs that decided something in `runs/`.
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure and the run that made it. Both levels were rebuilt from an
-empty build folder by `make signoff` (`runs/rebuild.rst`, whose section 1
-gives the commits each stage read: the top's clock stage onward read
-commit 062e4cd, its last ECO commit ff05e96), and their figures come from the whole sign-off runs of that
-rebuild (`signoff run signoff/<level>.toml --record`, figures in
-`runs/signoff.csv`) and the project's own checks (`make checks`) on its
-final databases. The RTL is that of commit f598e74. The tile is signed off (SIGNOFF PASS); the top misses hold at FF by 4.7 ps on one input endpoint and passes every other check, as the status below lists.
+measured figure and the run that made it. `make signoff` rebuilt both
+levels from an empty build folder at commit 6f99ce4, end to end without a
+restart (`runs/hold.rst` section 5). The top's ECO then ran again with
+commit 25fb801 on that build's routed top, outside `make` at 8 threads, and
+was taken into the build folder, followed by `make top-gds`, the top's scan
+flush, its sign-off, `make checks test-checks` and `make handoff`
+(`runs/hold.rst` section 6). The tile's figures come from its whole sign-off
+run in the `make signoff` run, the top's from the whole sign-off run after
+the ECO of 25fb801 (`signoff run signoff/<level>.toml --record`, figures in
+`runs/signoff.csv`), and the own checks (`make checks`) from the final
+databases after that ECO. The RTL is that of commit f598e74. The tile is
+signed off (SIGNOFF PASS); the top misses the slew limit at FF on one net
+and passes every other check, as the status below lists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,45 +39,53 @@ final databases. The RTL is that of commit f598e74. The tile is signed off (SIGN
 | Reference model | agrees with IEEE 754-2008 Decimal128 | 238,728 cases, 0 mismatches | `python3 model/check_model.py` |
 | Throughput | one result per cycle | 100.00 results per 100 cycles | bench run `workload` |
 | Latency | at most 27 edges read to write, 2 per tile | 27; 31 edges port to port, checked exactly | bench run `workload` |
-| Setup at SS, 5% OCV | no negative slack | tile +8.6 ps; top +22.1 ps | tile and top sign-off |
-| Hold at SS and FF | met | tile +5.2 ps FF, +22.4 ps SS; top -4.7 ps FF and -0.6 ps TT on one endpoint (`res_ready`), +8.2 ps SS | tile and top sign-off |
-| Port budgets | 425 ps in, 470 ps out, 2.0 ns ring | met at every corner and mode but the hold of `res_ready` above; port-register skew 37.3 ps at SS | top sign-off |
-| Clock insertion | at most 595 ps | 491.9 ps at SS, 328.9 ps at FF, over 20,917 flops | `make check-clock-SS`, `check-clock-FF` |
-| Clock skew | 100 ps across the hierarchy, 20 ps between tiles at FF | 66.3 ps at SS, 51.2 ps at FF; neighbouring tiles 2.8 ps at FF | as above |
-| Clock slew | 60 ps at TT (sign-off) | tile 22.3 ps; top 52.0 ps | tile and top sign-off |
-| SLVT share | at most 25% per level | tile 1.9%, top 0.8% | `make check-cells-tile`, `check-cells-top` |
-| Hold buffers | under 8% of cell area | tile 4.71%, top 4.60% | as above |
-| Static IR drop | 1.5% tile + 1.5% top | tile 0.53%; top 0.89% | tile and top sign-off |
-| Tile outline | ratio 2.3, 56% | 40.93 x 92.34 um, ratio 2.304, 55.8% at floorplan, 66.8% routed | `make check-cells-tile`, tile sign-off |
-| Top regions | 54% | 55.0% west, 55.2% east at floorplan; 65.0% and 63.0% routed | `make check-cells-top` |
+| Setup at SS, 5% OCV | no negative slack | tile +8.6 ps; top +16.4 ps | tile and top sign-off |
+| Hold at SS and FF | met | tile +9.1 ps FF, +22.4 ps SS; top +9.7 ps FF, +16.8 ps TT, +29.3 ps SS | tile and top sign-off |
+| Port budgets | 425 ps in, 470 ps out, 2.0 ns ring | met at every corner and mode; port-register skew 20.1 ps | top sign-off |
+| Clock insertion | at most 595 ps | 472.2 ps at SS, 299.5 ps at FF, over 20,917 flops | `make check-clock-SS`, `check-clock-FF` |
+| Clock skew | 100 ps across the hierarchy, 20 ps between tiles at FF | 57.1 ps at SS, 29.4 ps at FF; neighbouring tiles 2.1 ps at FF | as above |
+| Clock slew | 60 ps at TT (sign-off) | tile 22.3 ps; top 52.2 ps | tile and top sign-off |
+| Signal slew | the kit's 0.32 ns | tile met; top 0.3379 ns at FF on 25 loads of one net | tile and top sign-off `electrical` |
+| SLVT share | at most 25% per level | tile 1.9%, top 1.0% | `make check-cells-tile`, `check-cells-top` |
+| Hold buffers | under 8% of cell area | tile 5.00%, top 4.46% | as above |
+| Static IR drop | 1.5% tile + 1.5% top | tile 0.53%; top 0.96% | tile and top sign-off |
+| Tile outline | ratio 2.3, 56% | 40.93 x 92.34 um, ratio 2.304, 55.8% at floorplan, 67.0% routed | `make check-cells-tile`, tile sign-off |
+| Top regions | 54% | 55.0% west, 55.2% east at floorplan; 64.9% and 63.2% routed | `make check-cells-top` |
 | Plain channels | at most 10 um | 5.0 um between tiles, 9.79 um south, 2.09 um north | `make check-floorplan-top` |
-| Tile size | planned 21,000 cells | 13,781 synthesized, 17,778 routed | tile sign-off |
-| Top's own size | planned 17,000 cells | 19,683 synthesized, 23,962 routed | top sign-off |
+| Tile size | planned 21,000 cells | 13,781 synthesized, 17,880 routed | tile sign-off |
+| Top's own size | planned 17,000 cells | 19,683 synthesized, 24,093 routed | top sign-off |
 | Array checks | straight hops, no signal over a tile | pin offsets 0 of 6,524 hops; 0 hops leave their track (14 drawn straight by the final stage); 0 wires over a tile | `make check-array` |
-| Flat timing | setup and hold on every tile-to-tile path at SS and FF | every hop met: setup +96.8 ps at SS, hold +47.6 ps at FF at the worst | `make check-flat-*` |
+| Flat timing | setup and hold on every tile-to-tile path at SS and FF | every hop met: setup +100.0 ps at SS, hold +49.3 ps at FF at the worst | `make check-flat-*` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 19 of 20; tile 29 of 30, 19 of 20 | sign-off `mutants` |
-| DRC, LVS | clean | tile clean; top 0 violations in the 102 of 506 windows that the deck ran, LVS clean | sign-off `drc`, `lvs` |
-| Power | (for information) | tile 11.37 mW, top 177.7 mW with its tiles and SRAMs, workload at TT | sign-off `power` |
+| DRC, LVS | clean | tile clean in 36 of 50 windows; top 0 violations in the 102 of 506 windows that the deck ran; LVS clean at both | sign-off `drc`, `lvs` |
+| Power | (for information) | tile 11.38 mW, top 177.8 mW with its tiles and SRAMs, workload at TT | sign-off `power` |
 
 ## Status
 
-The tile is signed off; the top is not, by one hold endpoint.
+The tile is signed off; the top is not, by the slew of one net at FF.
 
-* Tile: SIGNOFF PASS, 26 checks passed and none open, in the rebuild
-  (`runs/excerpts/dfm_tile_signoff_rebuild.txt`): setup +8.6 ps at SS, hold
-  +5.2 ps at FF, IR drop 0.53%, DRC and LVS clean.
-* Top: SIGNOFF FAIL in the rebuild on slack alone
-  (`runs/excerpts/dfm_signoff_rebuild.txt`): hold at FF -4.7 ps and at TT
-  -0.6 ps on one endpoint, `res_ready` to `u_result_buffer/skid_valid`,
-  listed in `signoff/pending` after that run. Its other 28 checks pass,
-  among them clocks (skew 65.0 ps, slew 52.0 ps at TT), IR drop (0.89%),
-  electrical, macros, levels, DRC, LVS, gatesim, equivalence and mutants.
-* Own checks on the rebuild's final data (`make checks`): reset X
-  simulation, SLVT share, hold-buffer area, utilization, clock insertion
-  and skew at SS and FF, flat timing of every tile-to-tile hop and the
-  array checks pass, and each fails on its bad input (`make test-checks`).
-  The scan flush of both levels passes and fails on its broken cases.
+* Tile: SIGNOFF PASS, 26 checks passed and none open, in the `make signoff`
+  run at 6f99ce4 (`runs/excerpts/dfm_tile_signoff_hold.txt`): setup +8.6 ps
+  at SS, hold +9.1 ps at FF, IR drop 0.53%, DRC and LVS clean.
+* Top, ECO of 25fb801: SIGNOFF FAIL on electrical alone
+  (`runs/excerpts/dfm_signoff_port_eco.txt`): slew at FF 0.3379 ns against
+  0.32 ns on 25 of the 117 loads of `u_front/net1120`, listed in
+  `signoff/pending`. Its other 28 checks pass, among them slack at every
+  corner and mode (setup +16.4 ps, hold +9.7 ps), clocks (skew 37.4 ps,
+  slew 52.2 ps at TT), IR drop (0.96%), macros, levels, DRC, LVS, gatesim,
+  equivalence and mutants.
+* Top in the `make signoff` run at 6f99ce4
+  (`runs/excerpts/dfm_signoff_hold.txt`): every check but electrical passed
+  (setup +6.9 ps, hold +9.4 ps, the old hold row on `res_ready` found
+  clear); electrical failed on the `scan_en` port, which met six flops'
+  scan enables with no buffer between. The ECO of 25fb801 buffers it.
+* Own checks on the final data (`make checks`): reset X simulation, SLVT
+  share, hold-buffer area, utilization, clock insertion and skew at SS and
+  FF, flat timing of every tile-to-tile hop and the array checks pass, and
+  each fails on its bad input (`make test-checks`), as does the flow's
+  SPEF read (`make test-check-spef`). The scan flush of both levels passes
+  and fails on its broken cases.
 
 Closed:
 
@@ -88,22 +102,27 @@ Closed:
   `--record`, the own checks and the hand-off views (GDS, LEF, Liberty at
   SS, TT and FF each from a session of its own, netlist, SPEF, plain SDC
   for both modes, and the slow- and fast-corner paths of each level, in
-  `build/handoff`). It ran from an empty folder in this rebuild, restarted
-  as `runs/rebuild.rst` section 1 describes.
-* Tile: SIGNOFF PASS (`runs/excerpts/dfm_tile_signoff_rebuild.txt`).
-* Extraction that reaches the timer, with the kit's via resistances.
+  `build/handoff`). It ran end to end from an empty folder at 6f99ce4.
+* Tile: SIGNOFF PASS (`runs/excerpts/dfm_tile_signoff_hold.txt`).
+* Top hold on `res_ready`: the flow chose its port budgets' reference
+  register before reading parasitics, and its ECO read 83 nets, clock nets
+  among them, without wires; both are mended and the stages now time as
+  sign-off does (`runs/hold.rst`). Hold passes at every corner.
+* Extraction that reaches the timer, with the kit's via resistances; every
+  read of the flow's SPEF stops on a name that the design lacks.
 
 Open:
 
-* Top hold at FF on `res_ready`: the port's input delay counts from a
-  register at the mean clock arrival, 43 ps before the east registers at
-  FF, and the ECO, which loads SS and FF in one session, read every hold
-  path above its 10 ps margin. The ECO needs the fast corner's port budgets
-  in a session of their own, then one more ECO and sign-off run.
-* The top's last ECO came from a run outside `make` with the committed
-  scripts of commit ff05e96 at 8 threads, taken into the build folder
-  before `make top-gds` (`runs/rebuild.rst` section 1); `make signoff` has
-  not yet run end to end on these scripts without a restart.
+* Top slew at FF on `u_front/net1120` (0.3379 ns against 0.32 ns): placement
+  repair at the top sets no fanout bound, so a BUFx10 there drives 117
+  loads; the ECO sizes it to BUFx16f, which passed in the `make signoff`
+  run's routing of the net (0.3038 ns) and failed in the next. Next: split
+  such nets in the ECO, or bound the fanout in the top's placement repair
+  as the tile does.
+* The top's final ECO came from a run outside `make` with the committed
+  scripts of 25fb801 at 8 threads on the routed top of the `make signoff`
+  run at 6f99ce4 (`runs/hold.rst` section 6); a `make signoff` on 25fb801
+  has not run.
 
 Known weaknesses, found by reasoning or in the runs and not yet settled:
 
@@ -112,15 +131,23 @@ Known weaknesses, found by reasoning or in the runs and not yet settled:
   suggest.
 * The result port's third slot relies on the SRAM holding its read data
   while `ren_in` is low, which the kit's Liberty does not state.
-* The flow judges SS and FF in one session and read input-to-register hold
-  at the tile 4.8 ps better than sign-off, one corner a session; the tile's
-  ECO repairs hold to 10 ps for that reason, the top's to 4 ps.
+* The flow loads SS and FF, not TT; its ECOs repair hold to 10 ps at both
+  levels for TT and for the gap between its extraction and sign-off's.
+* The ECO's detailed routing left 75 router markers in the tile (spacing,
+  shorts and end-of-line rules on M1 to M3), as earlier builds left 70 in
+  the tile and 259 at the top; sign-off's DRC, in the windows that it ran,
+  and LVS passed on those layouts.
+* Mutants that survive sign-off's draw: at the tile, the clock gate's test
+  enable inverted (`rtl/dfm_clock_gate.sv:12`) and the `enable_second`
+  force term stuck at 1 (`rtl/dfm_tile.sv:90`); at the top, the feeder's
+  `u_gate_f3` force term stuck at 1 (`rtl/dfm_feeder.sv:60`). Each changes
+  only when a clock gate opens, which the bench does not observe.
 * The top's chains 4 to 7 cross the die in the south channel with 20
   repeaters; the floorplan check allows channel cells below the tiles and
   counts them.
 * The timing ECO re-estimates a net from placement when it resizes one of
-  its loads, so on long nets its own figure is optimistic; it now repairs
-  setup with no margin, so it resizes only failing paths.
+  its loads, so on long nets its own figure is optimistic; it repairs
+  setup with 5 ps of margin at the top and none at the tile.
 * The final stage draws the hops that the router took off their track
   without the router; sign-off's routing and DRC checks judge them.
 * The static drop estimates that chose the top's M5 pitch came from
