@@ -290,6 +290,66 @@ proc size_fanout_drivers {} {
   figure fanout_drivers_sized $sized
 }
 
+# A sized buffer with over eco_fanout_min loads can still break the slew
+# limit at FF through its wire alone (0.3379 ns on 118 loads spread along
+# the feeder in one build). Its loads are split in two halves along the
+# longer side of their spread, the second half on a copy of the buffer on
+# the same input net, and each buffer moves to its half's centre. The
+# figure counts the nets split.
+proc split_fanout_nets {} {
+  global eco_fanout_min
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $eco_fanout_min} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        || [[$driver getInst] isDoNotTouch]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    set xs   [lmap load $loads {lindex $load 1}]
+    set ys   [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >
+                    [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 2 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set half  [expr {[llength $loads] / 2}]
+    set name  [$buffer getName]_split
+    set copy  [odb::dbInst_create $block [$buffer getMaster] $name]
+    set out   [odb::dbNet_create $block ${name}_net]
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $out
+    foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] inst [list $buffer $copy] {
+      set cx 0
+      set cy 0
+      foreach load $group {
+        incr cx [lindex $load 1]
+        incr cy [lindex $load 2]
+      }
+      if {$inst eq $copy} {
+        foreach load $group {
+          [lindex $load 0] disconnect
+          [lindex $load 0] connect $out
+        }
+      }
+      $inst setLocation [expr {$cx / [llength $group]}] [expr {$cy / [llength $group]}]
+      $inst setPlacementStatus PLACED
+    }
+    puts "split [$net getName]: [llength $loads] loads, half on $name"
+    incr split
+  }
+  figure fanout_nets_split $split
+}
+
 # An input port under case analysis in the functional constraints gets no
 # port buffer from buffer_ports. The scan enable's port then reaches the
 # tree that repair builds below it, and reached flop enables directly in one
@@ -340,7 +400,7 @@ if {$step eq "eco"} {
   source $flow_dir/lib/eco.tcl
   load_stage route $build_dir/route.spef
   free_scan_enable
-  timing_eco $build_dir/route.spef $setup_margin $eco_hold_margin $fill_cells {ungate_sram_clocks; size_fanout_drivers; buffer_input_ports scan_en}
+  timing_eco $build_dir/route.spef $setup_margin $eco_hold_margin $fill_cells {ungate_sram_clocks; size_fanout_drivers; split_fanout_nets; buffer_input_ports scan_en}
 
   write_def $build_dir/eco.def
   check_over_tiles wires $build_dir/eco.def
