@@ -182,3 +182,31 @@ the 117 loads of ``u_front/net1120``, driven by the BUFx16f that the ECO
 sizes up from placement repair's BUFx10. In section 5 the same net,
 routed otherwise, read 0.3038 ns at its worst load. The scan-enable port
 passes.
+
+7. Fanout Split ECO at 9ca9550
+==============================
+
+The top's ECO now also splits each net of over 64 loads that a buffer
+drives, after sizing, in two halves along the longer side of the loads'
+spread, the second half on a copy of the buffer on the same input net
+(``split_fanout_nets`` in ``flow/dfm/route.tcl``, 14 nets of 65 to 117
+loads). It ran with commit 9ca9550 at 8 threads outside ``make`` on the
+same routed top as section 6 and was taken into the build folder the same
+way; ``make top-gds``, the top's scan flush, ``signoff run
+signoff/dfm.toml --record``, ``make checks test-checks`` and ``make
+handoff`` followed. The pending row on slew was taken out before that
+sign-off run, so that the run judges the item afresh.
+
+==================== ====================================================
+Figure               Top, ECO of 9ca9550
+==================== ====================================================
+ECO                  14 nets split, 1 port buffered, 1,908 nets, no
+                     retry, 0 router markers, 24 min
+final, flow          +15.7 / +8.8 ps, 24,107 cells, 1,423 hold buffers
+sign-off             PASS, 29 checks, none open
+setup, hold          +15.7 ps SS; +9.6 ps FF, +17.3 ps TT, +29.2 ps SS
+signal slew          worst 0.2928 ns at FF (``u_tail/_08529_/C2``)
+clocks               latency 424.7 ps SS, skew 37.4 ps, slew 52.2 ps TT,
+                     port skew 20.0 ps
+IR drop, DRC, LVS    0.96%; 0 in 102 of 506 windows; clean
+==================== ====================================================

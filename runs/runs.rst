@@ -32,6 +32,7 @@ Run                       Level    Commit    Stage         WNS (ps)  TNS (ps)  H
 ``tile_hold``             tile     6f99ce4   routed, ECO   +8.6      0.0       +9.1      0          0     2,427.4     17,880
 ``top_hold``              top      6f99ce4   routed, ECO   +6.9      0.0       +9.4      0          0     3,407.7     24,088
 ``top_port_eco``          top      25fb801   routed, ECO   +16.4     0.0       +9.7      0          0     3,408.1     24,093
+``top_fanout_eco``        top      9ca9550   routed, ECO   +15.7     0.0       +9.6      0          0     3,412.6     24,107
 ========================= ======== ========= ============= ========= ========= ========= ========== ===== =========== =======
 
 Area and cells count standard cells without taps, fill or macros. The
@@ -49,8 +50,9 @@ figures decided only the choice of ``PP_PER_TILE``. The rows from
 ``tile_rebuild`` to ``top_rebuild_eco`` come from the rebuild from an
 empty build folder (``rebuild.rst``), with sign-off's figures.
 ``tile_hold`` and ``top_hold`` are the ``make signoff`` run at 6f99ce4
-from an empty build folder, and ``top_port_eco`` its top with the ECO of
-25fb801, also with sign-off's figures; ``hold.rst`` describes them and the
+from an empty build folder, ``top_port_eco`` its top with the ECO of
+25fb801 and ``top_fanout_eco`` with the ECO of 9ca9550, the top's first
+SIGNOFF PASS, also with sign-off's figures; ``hold.rst`` describes them and the
 cause of the earlier hold miss at the top.
 
 2. Records

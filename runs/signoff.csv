@@ -1,18 +1,18 @@
 name,figure,value
 dfm,bench_throughput_pct,100
-dfm,cell_area_um2,3408.09
+dfm,cell_area_um2,3412.58
 dfm,core_area_um2,46978.9
 dfm,die_area_um2,47336.1
 dfm,excepted_endpoints,248
 dfm,exceptions,10
-dfm,hold_slack_ns,0.009656
+dfm,hold_slack_ns,0.009638
 dfm,max_delays_ns,15.943
 dfm,period_ns,0.943
-dfm,power_mw,177.816
-dfm,setup_slack_ns,0.016351
+dfm,power_mw,177.821
+dfm,setup_slack_ns,0.01574
 dfm,synth_cells,19683
 dfm,timed_endpoints,35360
-dfm,wire_length_um,187135
+dfm,wire_length_um,187446
 dfm_tile,bench_throughput_pct,100
 dfm_tile,cell_area_um2,2427.35
 dfm_tile,core_area_um2,3658.41

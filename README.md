@@ -21,17 +21,17 @@ the runs that decided something in `runs/`.
 The table gives each target of the specification against the latest
 measured figure and the run that made it. `make signoff` rebuilt both
 levels from an empty build folder at commit 6f99ce4, end to end without a
-restart (`runs/hold.rst` section 5). The top's ECO then ran again with
-commit 25fb801 on that build's routed top, outside `make` at 8 threads, and
-was taken into the build folder, followed by `make top-gds`, the top's scan
-flush, its sign-off, `make checks test-checks` and `make handoff`
-(`runs/hold.rst` section 6). The tile's figures come from its whole sign-off
-run in the `make signoff` run, the top's from the whole sign-off run after
-the ECO of 25fb801 (`signoff run signoff/<level>.toml --record`, figures in
+restart (`runs/hold.rst` section 5). The top's ECO then ran again on that
+build's routed top, with commit 25fb801 and then with commit 9ca9550,
+outside `make` at 8 threads, and each was taken into the build folder,
+followed by `make top-gds`, the top's scan flush, its sign-off,
+`make checks test-checks` and `make handoff` (`runs/hold.rst` sections 6
+and 7). The tile's figures come from its whole sign-off run in the
+`make signoff` run, the top's from the whole sign-off run after the ECO of
+9ca9550 (`signoff run signoff/<level>.toml --record`, figures in
 `runs/signoff.csv`), and the own checks (`make checks`) from the final
-databases after that ECO. The RTL is that of commit f598e74. The tile is
-signed off (SIGNOFF PASS); the top misses the slew limit at FF on one net
-and passes every other check, as the status below lists.
+databases after that ECO. The RTL is that of commit f598e74. Both levels
+are signed off (SIGNOFF PASS).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,21 +39,21 @@ and passes every other check, as the status below lists.
 | Reference model | agrees with IEEE 754-2008 Decimal128 | 238,728 cases, 0 mismatches | `python3 model/check_model.py` |
 | Throughput | one result per cycle | 100.00 results per 100 cycles | bench run `workload` |
 | Latency | at most 27 edges read to write, 2 per tile | 27; 31 edges port to port, checked exactly | bench run `workload` |
-| Setup at SS, 5% OCV | no negative slack | tile +8.6 ps; top +16.4 ps | tile and top sign-off |
-| Hold at SS and FF | met | tile +9.1 ps FF, +22.4 ps SS; top +9.7 ps FF, +16.8 ps TT, +29.3 ps SS | tile and top sign-off |
-| Port budgets | 425 ps in, 470 ps out, 2.0 ns ring | met at every corner and mode; port-register skew 20.1 ps | top sign-off |
+| Setup at SS, 5% OCV | no negative slack | tile +8.6 ps; top +15.7 ps | tile and top sign-off |
+| Hold at SS and FF | met | tile +9.1 ps FF, +22.4 ps SS; top +9.6 ps FF, +17.3 ps TT, +29.2 ps SS | tile and top sign-off |
+| Port budgets | 425 ps in, 470 ps out, 2.0 ns ring | met at every corner and mode; port-register skew 20.0 ps | top sign-off |
 | Clock insertion | at most 595 ps | 472.2 ps at SS, 299.5 ps at FF, over 20,917 flops | `make check-clock-SS`, `check-clock-FF` |
-| Clock skew | 100 ps across the hierarchy, 20 ps between tiles at FF | 57.1 ps at SS, 29.4 ps at FF; neighbouring tiles 2.1 ps at FF | as above |
+| Clock skew | 100 ps across the hierarchy, 20 ps between tiles at FF | 57.3 ps at SS, 29.5 ps at FF; neighbouring tiles 2.1 ps at FF | as above |
 | Clock slew | 60 ps at TT (sign-off) | tile 22.3 ps; top 52.2 ps | tile and top sign-off |
-| Signal slew | the kit's 0.32 ns | tile met; top 0.3379 ns at FF on 25 loads of one net | tile and top sign-off `electrical` |
+| Signal slew | the kit's 0.32 ns | met at both levels; top worst 0.2928 ns at FF | tile and top sign-off `electrical` |
 | SLVT share | at most 25% per level | tile 1.9%, top 1.0% | `make check-cells-tile`, `check-cells-top` |
 | Hold buffers | under 8% of cell area | tile 5.00%, top 4.46% | as above |
 | Static IR drop | 1.5% tile + 1.5% top | tile 0.53%; top 0.96% | tile and top sign-off |
 | Tile outline | ratio 2.3, 56% | 40.93 x 92.34 um, ratio 2.304, 55.8% at floorplan, 67.0% routed | `make check-cells-tile`, tile sign-off |
-| Top regions | 54% | 55.0% west, 55.2% east at floorplan; 64.9% and 63.2% routed | `make check-cells-top` |
+| Top regions | 54% | 55.0% west, 55.2% east at floorplan; 65.0% and 63.4% routed | `make check-cells-top` |
 | Plain channels | at most 10 um | 5.0 um between tiles, 9.79 um south, 2.09 um north | `make check-floorplan-top` |
 | Tile size | planned 21,000 cells | 13,781 synthesized, 17,880 routed | tile sign-off |
-| Top's own size | planned 17,000 cells | 19,683 synthesized, 24,093 routed | top sign-off |
+| Top's own size | planned 17,000 cells | 19,683 synthesized, 24,107 routed | top sign-off |
 | Array checks | straight hops, no signal over a tile | pin offsets 0 of 6,524 hops; 0 hops leave their track (14 drawn straight by the final stage); 0 wires over a tile | `make check-array` |
 | Flat timing | setup and hold on every tile-to-tile path at SS and FF | every hop met: setup +100.0 ps at SS, hold +49.3 ps at FF at the worst | `make check-flat-*` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
@@ -63,23 +63,24 @@ and passes every other check, as the status below lists.
 
 ## Status
 
-The tile is signed off; the top is not, by the slew of one net at FF.
+Both levels are signed off.
 
 * Tile: SIGNOFF PASS, 26 checks passed and none open, in the `make signoff`
   run at 6f99ce4 (`runs/excerpts/dfm_tile_signoff_hold.txt`): setup +8.6 ps
   at SS, hold +9.1 ps at FF, IR drop 0.53%, DRC and LVS clean.
-* Top, ECO of 25fb801: SIGNOFF FAIL on electrical alone
-  (`runs/excerpts/dfm_signoff_port_eco.txt`): slew at FF 0.3379 ns against
-  0.32 ns on 25 of the 117 loads of `u_front/net1120`, listed in
-  `signoff/pending`. Its other 28 checks pass, among them slack at every
-  corner and mode (setup +16.4 ps, hold +9.7 ps), clocks (skew 37.4 ps,
-  slew 52.2 ps at TT), IR drop (0.96%), macros, levels, DRC, LVS, gatesim,
-  equivalence and mutants.
+* Top, ECO of 9ca9550: SIGNOFF PASS, 29 checks passed and none open
+  (`runs/excerpts/dfm_signoff_fanout_eco.txt`): setup +15.7 ps at SS, hold
+  +9.6 ps at FF, clocks (skew 37.4 ps, slew 52.2 ps at TT), IR drop 0.96%,
+  electrical (worst slew 0.2928 ns at FF), DRC, LVS, gatesim, equivalence,
+  mutants and levels.
 * Top in the `make signoff` run at 6f99ce4
   (`runs/excerpts/dfm_signoff_hold.txt`): every check but electrical passed
   (setup +6.9 ps, hold +9.4 ps, the old hold row on `res_ready` found
   clear); electrical failed on the `scan_en` port, which met six flops'
-  scan enables with no buffer between. The ECO of 25fb801 buffers it.
+  scan enables with no buffer between. The ECO of 25fb801 buffered it
+  (`runs/excerpts/dfm_signoff_port_eco.txt`), and its sign-off failed only
+  the slew at FF on one net of 117 loads (0.3379 ns), which the ECO of
+  9ca9550 splits.
 * Own checks on the final data (`make checks`): reset X simulation, SLVT
   share, hold-buffer area, utilization, clock insertion and skew at SS and
   FF, flat timing of every tile-to-tile hop and the array checks pass, and
@@ -104,6 +105,8 @@ Closed:
   for both modes, and the slow- and fast-corner paths of each level, in
   `build/handoff`). It ran end to end from an empty folder at 6f99ce4.
 * Tile: SIGNOFF PASS (`runs/excerpts/dfm_tile_signoff_hold.txt`).
+* Top: SIGNOFF PASS (`runs/excerpts/dfm_signoff_fanout_eco.txt`);
+  `signoff/pending` holds no row.
 * Top hold on `res_ready`: the flow chose its port budgets' reference
   register before reading parasitics, and its ECO read 83 nets, clock nets
   among them, without wires; both are mended and the stages now time as
@@ -113,16 +116,10 @@ Closed:
 
 Open:
 
-* Top slew at FF on `u_front/net1120` (0.3379 ns against 0.32 ns): placement
-  repair at the top sets no fanout bound, so a BUFx10 there drives 117
-  loads; the ECO sizes it to BUFx16f, which passed in the `make signoff`
-  run's routing of the net (0.3038 ns) and failed in the next. Next: split
-  such nets in the ECO, or bound the fanout in the top's placement repair
-  as the tile does.
 * The top's final ECO came from a run outside `make` with the committed
-  scripts of 25fb801 at 8 threads on the routed top of the `make signoff`
-  run at 6f99ce4 (`runs/hold.rst` section 6); a `make signoff` on 25fb801
-  has not run.
+  scripts of 9ca9550 at 8 threads on the routed top of the `make signoff`
+  run at 6f99ce4 (`runs/hold.rst` sections 6 and 7); a `make signoff` on
+  9ca9550 has not run end to end.
 
 Known weaknesses, found by reasoning or in the runs and not yet settled:
 
@@ -142,6 +139,12 @@ Known weaknesses, found by reasoning or in the runs and not yet settled:
   force term stuck at 1 (`rtl/dfm_tile.sv:90`); at the top, the feeder's
   `u_gate_f3` force term stuck at 1 (`rtl/dfm_feeder.sv:60`). Each changes
   only when a clock gate opens, which the bench does not observe.
+* Placement repair at the top sets no fanout bound; the ECO sizes and
+  splits the 14 buffered nets of over 64 loads that it leaves, where the
+  tile bounds fanout at 16 before its placement repair.
+* The ECO's fanout split gathers a net's loads with the same six lines as
+  the clock stage's leaf split (`duplicates`); sharing them means a change
+  to the clock stage, left for the next rebuild of the top.
 * The top's chains 4 to 7 cross the die in the south channel with 20
   repeaters; the floorplan check allows channel cells below the tiles and
   counts them.
