@@ -80,3 +80,9 @@ ir_drop_pct = 1.5                  # the top's share of 3%; the tile has the oth
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100.0
+
+# Outline at RTL freeze: eight tiles at 56% and the top's own logic at 54%
+# give a die of 454.194 x 104.22 um (47,336 um2); the bound adds grid rounding
+[[goal]]
+figure = "die_area_um2"
+max = 47400.0
