@@ -22,6 +22,19 @@ PERIOD   := 943
 run = /usr/bin/time -f 'runtime %e s, peak memory %M kB' $(1) > $(2) 2>&1 \
       || { tail -40 $(2); exit 1; }; grep -h '^figure\|^runtime' $(2) || true
 
+# The ECO's detailed routing runs in a session of its own. A session that
+# finds a pin without access point writes eco_retry.odb and names its round
+# in eco_route.retry, and the next round starts from there, up to four.
+# Arguments: environment, build folder, script.
+route_rounds = rm -f $(2)/eco_route.retry $(2)/eco_route.*.log; \
+  for round in 1 2 3 4; do \
+    $(1) ROUND=$$round STEP=eco_route /usr/bin/time -f 'runtime %e s, peak memory %M kB' \
+      $(OPENROAD) $(3) > $(2)/eco_route.$$round.log 2>&1 && break; \
+    grep -qx "round $$round" $(2)/eco_route.retry 2>/dev/null && [ $$round -lt 4 ] \
+      || { tail -40 $(2)/eco_route.$$round.log; exit 1; }; \
+  done; \
+  cat $(2)/eco_route.*.log > $(2)/eco_route.log; grep -h '^figure\|^runtime' $(2)/eco_route.log
+
 # RTL file lists come from the design descriptions used by sign-off
 json_files = $(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 

@@ -28,8 +28,11 @@ $(TILE)/groute.odb: $(TILE)/cts.odb flow/dfm_tile/route.tcl $(TILE_FLOW)
 $(TILE)/route.odb: $(TILE)/groute.odb flow/dfm_tile/route.tcl $(TILE_FLOW)
 	$(TILE_ENV) STEP=detail $(call run,$(OPENROAD) flow/dfm_tile/route.tcl,$(TILE)/route.log)
 
-$(TILE)/eco.odb: $(TILE)/route.odb flow/dfm_tile/route.tcl flow/lib/eco.tcl $(TILE_FLOW)
+$(TILE)/eco_groute.odb: $(TILE)/route.odb flow/dfm_tile/route.tcl $(TILE_FLOW)
 	$(TILE_ENV) STEP=eco $(call run,$(OPENROAD) flow/dfm_tile/route.tcl,$(TILE)/eco.log)
+
+$(TILE)/eco.odb: $(TILE)/eco_groute.odb flow/dfm_tile/route.tcl $(TILE_FLOW)
+	$(call route_rounds,$(TILE_ENV),$(TILE),flow/dfm_tile/route.tcl)
 
 # The GDS and netlist come from the same session as the final database
 $(TILE)/final.odb: $(TILE)/eco.odb flow/dfm_tile/final.tcl $(TILE_FLOW)

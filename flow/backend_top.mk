@@ -31,8 +31,11 @@ $(TOP)/groute.odb: $(TOP)/cts.odb flow/dfm/route.tcl $(TOP_FLOW)
 $(TOP)/route.odb: $(TOP)/groute.odb flow/dfm/route.tcl $(TOP_FLOW)
 	$(TOP_BACKEND_ENV) STEP=detail $(call run,$(OPENROAD) flow/dfm/route.tcl,$(TOP)/route.log)
 
-$(TOP)/eco.odb: $(TOP)/route.odb flow/dfm/route.tcl $(TOP_FLOW)
+$(TOP)/eco_groute.odb: $(TOP)/route.odb flow/dfm/route.tcl $(TOP_FLOW)
 	$(TOP_BACKEND_ENV) STEP=eco $(call run,$(OPENROAD) flow/dfm/route.tcl,$(TOP)/eco.log)
+
+$(TOP)/eco.odb: $(TOP)/eco_groute.odb flow/dfm/route.tcl $(TOP_FLOW)
+	$(call route_rounds,$(TOP_BACKEND_ENV),$(TOP),flow/dfm/route.tcl)
 
 $(TOP)/final.odb: $(TOP)/eco.odb flow/dfm/final.tcl flow/dfm/hops.tcl $(TOP_FLOW)
 	$(TOP_BACKEND_ENV) STEP=final $(call run,$(OPENROAD) flow/dfm/final.tcl,$(TOP)/final.log)

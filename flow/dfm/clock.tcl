@@ -3,7 +3,7 @@
 # =============================================================================
 
 source $::env(FLOW_DIR)/dfm/setup.tcl
-load_stage scan
+load_stage scan "" $repair_corners
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -526,24 +526,12 @@ proc split_leaf_nets {span_max} {
       continue
     }
     set buffer [$driver getInst]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend sinks [list $iterm $x $y]
-      }
-    }
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis   [expr {$height > $width ? 2 : 1}]
-    set span   [um [expr {max($width, $height)}]]
+    lassign [spread_loads $net] sinks span
+    set span [um $span]
     if {$span <= $span_max} {
       continue
     }
     set parts  [expr {int(ceil($span / $span_max))}]
-    set sinks  [lsort -integer -index $axis $sinks]
     set size   [expr {int(ceil(double([llength $sinks]) / $parts))}]
     set parent [[$buffer findITerm A] getNet]
     for {set part 1} {$part < $parts} {incr part} {
@@ -1011,7 +999,7 @@ report_clock_figures
 # -----------------------------------------------------------------------------
 # Setup and hold repair
 # -----------------------------------------------------------------------------
-# Both corners are loaded: setup is repaired at SS and hold at SS and FF. The
+# SS, TT and FF are loaded: setup is repaired at SS and hold at all three. The
 # kit's delay cells are freed for hold repair alone, and setup is repaired
 # again around the hold buffers.
 detailed_placement

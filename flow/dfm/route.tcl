@@ -8,16 +8,11 @@ set ::clock_tree_built 1
 
 set setup_margin 5
 set hold_margin  4
-# The ECO's hold margin is wider: the final stage read hold at FF +2.0 ps
-# where sign-off read -4.6 ps from res_ready (runs/rebuild.rst 2.9), while
-# it chose its port budgets' reference register before the parasitics were
-# read (runs/hold.rst). The margin stays for the TT corner, which the flow
-# does not load, and for the two extractions.
-set eco_hold_margin 10
-# Placement repair left BUFx10 drivers with over 100 loads, whose slew at FF
-# reached 0.3227 ns against the kit's 0.32 ns; the ECO sizes such drivers up
-set eco_fanout_min    64
-set eco_fanout_driver BUFx16f_ASAP7_75t_L
+# The ECO repairs hold at SS, TT and FF to a margin over the difference
+# between its own figure and sign-off's on the same layout, which was 0.4 ps
+# at FF after the ECO of 9ca9550 and 0.6 ps in the make signoff run at
+# 6f99ce4 (runs/clean_rebuild.rst)
+set eco_hold_margin 3
 
 # Repair leaves cells of all three flavors, and each gap takes fill of the
 # flavor beside it
@@ -147,7 +142,7 @@ proc check_over_tiles {source {def_file ""}} {
 # rails. Tiles are macros whose obstructions cover M1 to M6, and M7 is
 # blocked over them, so no top net can be routed across a tile.
 if {$step eq "global"} {
-  load_stage cts placement
+  load_stage cts placement $repair_corners
   free_scan_enable
 
   set_global_routing_layer_adjustment M2 0.40
@@ -212,6 +207,9 @@ if {$step eq "detail"} {
   set markers [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
   figure route_drc_markers $markers
+  if {$markers > 0} {
+    error "detailed routing left $markers markers ($build_dir/route.drc)"
+  }
 
   # The clock and scan stages name some nets after the buffer that drives
   # them; the ECO's SPEF must tell the two apart
@@ -262,94 +260,6 @@ proc ungate_sram_clocks {} {
   figure sram_clock_pins_ungated $moved
 }
 
-# A buffer that drives at least eco_fanout_min loads and is smaller than
-# eco_fanout_driver takes that master. The figure counts the buffers sized.
-proc size_fanout_drivers {} {
-  global eco_fanout_min eco_fanout_driver
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $eco_fanout_driver]
-  set sized 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $eco_fanout_min} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    set name [[$inst getMaster] getName]
-    if {![string match BUF* $name] || [$inst isDoNotTouch]
-        || [[$inst getMaster] getWidth] >= [$master getWidth]} {
-      continue
-    }
-    $inst swapMaster $master
-    puts "sized [$inst getName] from $name, [llength [$net getITerms]] pins on [$net getName]"
-    incr sized
-  }
-  figure fanout_drivers_sized $sized
-}
-
-# A sized buffer with over eco_fanout_min loads can still break the slew
-# limit at FF through its wire alone (0.3379 ns on 118 loads spread along
-# the feeder in one build). Its loads are split in two halves along the
-# longer side of their spread, the second half on a copy of the buffer on
-# the same input net, and each buffer moves to its half's centre. The
-# figure counts the nets split.
-proc split_fanout_nets {} {
-  global eco_fanout_min
-  set block [ord::get_db_block]
-  set split 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $eco_fanout_min} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
-        || [[$driver getInst] isDoNotTouch]} {
-      continue
-    }
-    set buffer [$driver getInst]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend loads [list $iterm $x $y]
-      }
-    }
-    set xs   [lmap load $loads {lindex $load 1}]
-    set ys   [lmap load $loads {lindex $load 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >
-                    [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 2 : 1}]
-    set loads [lsort -integer -index $axis $loads]
-    set half  [expr {[llength $loads] / 2}]
-    set name  [$buffer getName]_split
-    set copy  [odb::dbInst_create $block [$buffer getMaster] $name]
-    set out   [odb::dbNet_create $block ${name}_net]
-    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-    [$copy findITerm Y] connect $out
-    foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] inst [list $buffer $copy] {
-      set cx 0
-      set cy 0
-      foreach load $group {
-        incr cx [lindex $load 1]
-        incr cy [lindex $load 2]
-      }
-      if {$inst eq $copy} {
-        foreach load $group {
-          [lindex $load 0] disconnect
-          [lindex $load 0] connect $out
-        }
-      }
-      $inst setLocation [expr {$cx / [llength $group]}] [expr {$cy / [llength $group]}]
-      $inst setPlacementStatus PLACED
-    }
-    puts "split [$net getName]: [llength $loads] loads, half on $name"
-    incr split
-  }
-  figure fanout_nets_split $split
-}
-
 # An input port under case analysis in the functional constraints gets no
 # port buffer from buffer_ports. The scan enable's port then reaches the
 # tree that repair builds below it, and reached flop enables directly in one
@@ -398,9 +308,17 @@ proc buffer_input_ports {names} {
 # the rerouted nets are checked again for wires over a tile.
 if {$step eq "eco"} {
   source $flow_dir/lib/eco.tcl
-  load_stage route $build_dir/route.spef
+  load_stage route $build_dir/route.spef $repair_corners
   free_scan_enable
-  timing_eco $build_dir/route.spef $setup_margin $eco_hold_margin $fill_cells {ungate_sram_clocks; size_fanout_drivers; split_fanout_nets; buffer_input_ports scan_en}
+  timing_eco $build_dir/route.spef $setup_margin $eco_hold_margin {ungate_sram_clocks; buffer_input_ports scan_en}
+  write_db $build_dir/eco_groute.odb
+}
+
+if {$step eq "eco_route"} {
+  source $flow_dir/lib/eco.tcl
+  set round $::env(ROUND)
+  load_stage [expr {$round == 1 ? "eco_groute" : "eco_retry"}] placement
+  route_eco $round $fill_cells
 
   write_def $build_dir/eco.def
   check_over_tiles wires $build_dir/eco.def

@@ -15,6 +15,7 @@ source $flow_dir/lib/reports.tcl
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/session.tcl
 source $flow_dir/lib/pins.tcl
+source $flow_dir/lib/nets.tcl
 
 set_thread_count $::env(THREADS)
 

@@ -3,7 +3,7 @@
 # =============================================================================
 
 source $::env(FLOW_DIR)/dfm_tile/setup.tcl
-load_stage scan
+load_stage scan "" $repair_corners
 
 set setup_margin 10
 set hold_margin  6
@@ -40,7 +40,7 @@ report_timing_figures ss ff
 # -----------------------------------------------------------------------------
 # Setup and hold repair
 # -----------------------------------------------------------------------------
-# Both corners are loaded: setup is repaired at SS and hold at SS and FF.
+# SS, TT and FF are loaded: setup is repaired at SS and hold at all three.
 # Every input needs about 30 ps at FF against the -11 ps port budget, the
 # 8 ps uncertainty and 5% OCV on the whole insertion delay, which is three
 # BUFx2 or one HB4xp67. The kit's delay cells are therefore freed for hold

@@ -10,13 +10,11 @@ set setup_margin 10
 set hold_margin  4
 # The ECO repairs only failing setup paths: with a margin it also resized
 # loads of long nets whose placement estimate is optimistic (runs/closure.rst
-# 2.8). Its hold margin is wider than the routing stage's: the flow read
-# input-to-register hold at FF 4.8 ps better than sign-off did
-# (runs/rebuild.rst), while it chose its port budgets' reference register
-# before the parasitics were read (runs/hold.rst). The margin stays for the
-# TT corner, which the flow does not load, and for the two extractions.
+# 2.8). It repairs hold at SS, TT and FF to a margin over the difference
+# between its own figure and sign-off's on the same layout, 0.9 ps at FF in
+# the make signoff run at 6f99ce4 (runs/clean_rebuild.rst).
 set eco_setup_margin 0
-set eco_hold_margin  10
+set eco_hold_margin  3
 
 # Each row takes fill of the threshold flavor of its cells' implant
 set fill_cells {}
@@ -31,7 +29,7 @@ foreach flavor $threshold_flavors {
 # rails. The layer adjustment leaves room on M2 and M3 for pin access in the
 # dense carry-save columns.
 if {$step eq "global"} {
-  load_stage cts placement
+  load_stage cts placement $repair_corners
   free_scan_enable
 
   set_global_routing_layer_adjustment M2 0.40
@@ -84,6 +82,9 @@ if {$step eq "detail"} {
   set markers [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
   figure route_drc_markers $markers
+  if {$markers > 0} {
+    error "detailed routing left $markers markers ($build_dir/route.drc)"
+  }
 
   filler_placement $fill_cells
   check_placement -verbose
@@ -108,8 +109,16 @@ if {$step eq "detail"} {
 # The last setup and hold misses are repaired on the extracted database.
 if {$step eq "eco"} {
   source $flow_dir/lib/eco.tcl
-  load_stage route $build_dir/route.spef
+  load_stage route $build_dir/route.spef $repair_corners
   free_scan_enable
-  timing_eco $build_dir/route.spef $eco_setup_margin $eco_hold_margin $fill_cells
+  timing_eco $build_dir/route.spef $eco_setup_margin $eco_hold_margin
+  write_db $build_dir/eco_groute.odb
+}
+
+if {$step eq "eco_route"} {
+  source $flow_dir/lib/eco.tcl
+  set round $::env(ROUND)
+  load_stage [expr {$round == 1 ? "eco_groute" : "eco_retry"}] placement
+  route_eco $round $fill_cells
   write_db $build_dir/eco.odb
 }

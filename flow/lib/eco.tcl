@@ -97,51 +97,7 @@ proc slow_output_buffers {margin} {
 # estimated from placement, since rebuffering them from global routes stops
 # with RSZ-0074 on a routed database. For the same reason setup is repaired
 # by sizing and threshold swaps alone.
-# Detailed routing of the ECO. The router can stop with DRT-1231 on a pin
-# whose access a moved neighbour took, on a net that the ECO did not touch.
-# That net's wires are destroyed as well, and the router runs again, up to
-# three times; any other failure, or the same pin again, stops the stage.
-proc route_with_pin_retries {} {
-  set block [ord::get_db_block]
-  set seen {}
-  for {set round 0} {$round <= 3} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc [file join $::build_dir eco.drc] -droute_end_iter 64 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      figure eco_route_retries $round
-      set report [open [file join $::build_dir eco.drc]]
-      figure eco_route_drc_markers [regexp -all -line {^\s*violation type:} [read $report]]
-      close $report
-      return
-    }
-    set pins {}
-    # The router names the pin as the database does, escapes included
-    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-      lappend pins $pin
-    }
-    if {$round == 3 || [llength $pins] == 0} {
-      error "detailed routing failed: $message"
-    }
-    foreach pin $pins {
-      if {$pin in $seen} {
-        error "pin $pin has no access point again"
-      }
-      lappend seen $pin
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "pin $pin without access point is not found on a net"
-      }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "rerouting [[$iterm getNet] getName]: $pin had no access point"
-    }
-  }
-}
-
-proc timing_eco {spef_file setup_margin hold_margin fill_cells {edits {}}} {
+proc timing_eco {spef_file setup_margin hold_margin {edits {}}} {
   remove_fillers
   global_route -start_incremental
   estimate_parasitics -placement
@@ -176,7 +132,7 @@ proc timing_eco {spef_file setup_margin hold_margin fill_cells {edits {}}} {
   # The repair's new cells can leave a global-route cell or two over
   # capacity (one on M3 in a trial of the top's ECO with 1,618 changed
   # nets), which the detailed router resolves locally; the overflow is
-  # reported, and the router's own markers after the last round are counted.
+  # reported.
   utl::teeStringBegin
   global_route -end_incremental -allow_congestion -verbose
   set log [utl::teeStringEnd]
@@ -184,8 +140,68 @@ proc timing_eco {spef_file setup_margin hold_margin fill_cells {edits {}}} {
     error "incremental global route: no congestion total in its report"
   }
   figure eco_groute_overflow $overflow
+}
 
-  route_with_pin_retries
+# Detailed routing of the ECO, in a session of its own for each round. The
+# router can stop with DRT-1231 on a pin whose access a moved neighbour took,
+# on a net that the ECO did not touch. That net's wires are destroyed, the
+# database is written to eco_retry.odb and eco_route.retry asks make for a
+# new session. A second detailed_route in the session that failed left 70
+# to 259 markers that it never cleared (runs/clean_rebuild.rst). Any other
+# failure, the same pin again, or a router marker at the end stops the stage.
+proc route_eco {round fill_cells} {
+  set block  [ord::get_db_block]
+  set retry  [file join $::build_dir eco_route.retry]
+  set report [file join $::build_dir eco.drc]
+  set seen {}
+  if {$round > 1} {
+    set file [open $retry]
+    set seen [lrange [split [string trim [read $file]] \n] 1 end]
+    close $file
+  }
+
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    set pins {}
+    # The router names the pin as the database does, escapes included
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      lappend pins $pin
+    }
+    if {[llength $pins] == 0} {
+      error "detailed routing failed: $message"
+    }
+    foreach pin $pins {
+      if {$pin in $seen} {
+        error "pin $pin has no access point again"
+      }
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "pin $pin without access point is not found on a net"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "unrouted [[$iterm getNet] getName]: $pin had no access point"
+    }
+    write_db [file join $::build_dir eco_retry.odb]
+    set file [open $retry w]
+    puts $file [join [concat [list "round $round"] $seen $pins] \n]
+    close $file
+    error "round $round: [llength $pins] pins without access point, routing again in a new session"
+  }
+
+  figure eco_route_round $round
+  set file [open $report]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  figure eco_route_drc_markers $markers
+  if {$markers > 0} {
+    error "the ECO's detailed routing left $markers markers ($report)"
+  }
+
   filler_placement $fill_cells
   check_placement -verbose
   global_connect

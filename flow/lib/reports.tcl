@@ -54,6 +54,9 @@ proc report_timing_figures {setup_corner hold_corner} {
   figure setup_tns_ps [format %.1f [sta::total_negative_slack -max -corner $setup_corner]]
   figure hold_wns_ps  [format %.1f [sta::worst_slack -min -corner $hold_corner]]
   figure hold_tns_ps  [format %.1f [sta::total_negative_slack -min -corner $hold_corner]]
+  if {"tt" in $::corners} {
+    figure hold_tt_wns_ps [format %.1f [sta::worst_slack -min -corner tt]]
+  }
 }
 
 # Figures to the log, worst paths to a report file beside the database

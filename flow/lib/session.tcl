@@ -3,10 +3,19 @@
 # =============================================================================
 
 # A level's setup gives macro_lefs and macro_views, a proc that returns the
-# Liberty files of its macros at one corner.
-proc load_libraries {} {
+# Liberty files of its macros at one corner. The stages that repair hold
+# load TT as well, where sign-off judges clock slew and hold.
+set repair_corners {ss tt ff}
+
+proc load_libraries {{stage_corners {}}} {
   global corners macro_lefs
-  set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss ff}}]
+  if {$stage_corners ne ""} {
+    set corners $stage_corners
+  } elseif {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+  } else {
+    set corners {ss ff}
+  }
   read_technology $macro_lefs
   set macro_liberty {}
   foreach corner $corners {
@@ -31,9 +40,9 @@ proc apply_settings {} {
 # a SPEF file is read over those estimates, so that nets which changed since
 # its extraction keep an estimate. Read ahead of the parasitics, the choice
 # fell on a register 43 ps from the one that sign-off chose (runs/hold.rst).
-proc load_stage {stage {parasitics ""}} {
+proc load_stage {stage {parasitics ""} {stage_corners {}}} {
   global build_dir sdc_file
-  load_libraries
+  load_libraries $stage_corners
   read_db $build_dir/$stage.odb
   set tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
   if {$tree && $parasitics eq ""} {
