@@ -198,10 +198,12 @@ ci-place: $(TILE)/place_global.odb
 	$(TILE_ENV) $(call check_floorplan,dfm_tile,$<,) | grep -v '^\[INFO'
 	$(MAKE) --no-print-directory test-check-floorplan
 
-# Landing checks: sign-off's quick groups, the placed tile, and the early
+# Landing checks: the model, short unit benches with their bad inputs,
+# sign-off's quick groups, the placed tile, and the early
 # constraint and tap checks of each level on what CI built
 ci: ci-place $(TOP)/synth.v
 	python3 model/check_model.py
+	$(MAKE) --no-print-directory unit test-unit
 	signoff run signoff/dfm_tile.toml -j $(THREADS) --only lock,design,bench --out build/ci/dfm_tile
 	signoff run signoff/dfm.toml -j $(THREADS) --only lock,design,bench,mutants --out build/ci/dfm
 	signoff run signoff/dfm_tile.toml -j $(THREADS) --early $(TILE)/place_global.odb --out build/ci/dfm_tile.early
@@ -214,3 +216,4 @@ ci: ci-place $(TOP)/synth.v
 -include flow/backend_top.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include tests/unit.mk

@@ -361,6 +361,16 @@ module dfm_buffers_tb;
 
   initial begin
     int count;
+    int full_rate_cycles;
+    int traffic_cycles;
+
+    // A short run (+short) cuts the random traffic to a fifth
+    full_rate_cycles = 1000;
+    traffic_cycles   = 1500;
+    if ($test$plusargs("short")) begin
+      full_rate_cycles = 200;
+      traffic_cycles   = 300;
+    end
 
     // Power-up reset, then one operand through an idle unit
     core_reset(3.0);
@@ -388,9 +398,11 @@ module dfm_buffers_tb;
     valid_pct = 100;
     ready_pct = 100;
     count = delivered;
-    run_cycles(1000);
-    if (delivered - count < 1000 - 40) fail($sformatf("full rate: %0d results in 1000 cycles", delivered - count));
-    $display("full rate: %0d results in 1000 cycles", delivered - count);
+    run_cycles(full_rate_cycles);
+    if (delivered - count < full_rate_cycles - 40) begin
+      fail($sformatf("full rate: %0d results in %0d cycles", delivered - count, full_rate_cycles));
+    end
+    $display("full rate: %0d results in %0d cycles", delivered - count, full_rate_cycles);
     drain();
 
     // Capacity with res_ready low
@@ -416,7 +428,7 @@ module dfm_buffers_tb;
     for (int round = 0; round < 6; round++) begin
       valid_pct = 30 + 14 * round;
       ready_pct = 90 - 14 * round;
-      run_cycles(1500);
+      run_cycles(traffic_cycles);
     end
     drain();
 

@@ -221,6 +221,10 @@ module dfm_ring_tb;
     logic [47:0] data_out;
     int          recorded = 0;
     int          completions = 0;
+    int          stride = 1;
+
+    // A short run (+short) takes every second offset of each sweep
+    if ($test$plusargs("short")) stride = 2;
 
     // In reset: forwarded, hop counts decremented with zero wrapping to 63
     repeat (3) @(posedge ring_clk);
@@ -299,7 +303,7 @@ module dfm_ring_tb;
     expect_status(status(0, 0, 0, 20), "second error of an interval reported later");
 
     // A set wins over a clear in the same ring_clk cycle
-    for (int offset = 0; offset < 24; offset++) begin
+    for (int offset = 0; offset < 24; offset += stride) begin
       fork
         core_error(0, 50 + offset);
         begin
@@ -314,7 +318,7 @@ module dfm_ring_tb;
     $display("set and clear met in %0d cycles", coincidences);
 
     // Core reset during a report: the reported index or nothing
-    for (int offset = 0; offset < 40; offset += 3) begin
+    for (int offset = 0; offset < 40; offset += 3 * stride) begin
       clear_status();
       fork
         core_error(0, 90 + offset);
@@ -337,7 +341,7 @@ module dfm_ring_tb;
     // Ring reset during a report: a report that the ring had not yet
     // acknowledged is recorded after the reset. One acknowledged before it was
     // recorded and is cleared with STATUS, unless the request outlasts the reset.
-    for (int offset = 0; offset < 60; offset += 2) begin
+    for (int offset = 0; offset < 60; offset += 2 * stride) begin
       logic acknowledged;
       logic completed;
       fork

@@ -3,6 +3,7 @@
 # run_tail_bench.sh : tail unit bench for one PP_PER_TILE value
 # =============================================================================
 # usage: run_tail_bench.sh [PP_PER_TILE] [CASES] [SEED]
+# WORK names the output folder, and EDIT a sed script for the vectors.
 
 set -eu
 
@@ -11,7 +12,7 @@ CASES=${2:-60000}
 SEED=${3:-1}
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-WORK=$ROOT/build/tail/pp$PP_PER_TILE
+WORK=${WORK:-$ROOT/build/tail/pp$PP_PER_TILE}
 mkdir -p "$WORK"
 export TMPDIR=/tmp
 
@@ -37,9 +38,25 @@ module ICGx1_ASAP7_75t_R (
 endmodule
 MODEL
 
+# The generator's status is kept out of a pipe, because it fails where the
+# model and the decimal module disagree
 python3 "$ROOT/tests/tail/tail_vectors.py" --pp-per-tile "$PP_PER_TILE" --cases "$CASES" \
-    --seed "$SEED" --output "$WORK/vectors.hex" | tee "$WORK/vectors.log"
+    --seed "$SEED" --output "$WORK/vectors.hex" > "$WORK/vectors.log" 2>&1 \
+    || { cat "$WORK/vectors.log"; echo "FAIL  vector generation"; exit 1; }
+cat "$WORK/vectors.log"
 WIDTH=$(sed -n 's/^vectors .* cases, \([0-9]*\) bits.*/\1/p' "$WORK/vectors.log")
+[ -n "$WIDTH" ] || { echo "FAIL  no vector width in $WORK/vectors.log"; exit 1; }
+
+# Broken copy of the vectors for a bad-input run
+VECTORS=$WORK/vectors.hex
+if [ -n "${EDIT:-}" ]; then
+    VECTORS=$WORK/vectors_edited.hex
+    sed -f "$EDIT" "$WORK/vectors.hex" > "$VECTORS"
+    if cmp -s "$WORK/vectors.hex" "$VECTORS"; then
+        echo "FAIL  $EDIT leaves the vectors unchanged"
+        exit 1
+    fi
+fi
 
 verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique -j 2 -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
     --top-module tail_bench --Mdir "$WORK/obj" -o tail_bench \
@@ -47,6 +64,6 @@ verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial un
     "$ROOT/rtl/dfm_dpd_encode.sv" "$ROOT"/rtl/dfm_tail*.sv "$ROOT/tests/tail/tail_bench.sv" \
     > "$WORK/verilator.log" 2>&1 || { cat "$WORK/verilator.log"; exit 1; }
 
-"$WORK/obj/tail_bench" +vectors="$WORK/vectors.hex" +cases="$CASES" +width="$WIDTH" +seed="$SEED" +verilator+rand+reset+2 +verilator+seed+"$SEED" \
+"$WORK/obj/tail_bench" +vectors="$VECTORS" +cases="$CASES" +width="$WIDTH" +seed="$SEED" +verilator+rand+reset+2 +verilator+seed+"$SEED" \
     | tee "$WORK/bench.log"
 grep -q '^PASS$' "$WORK/bench.log"
