@@ -184,7 +184,9 @@ The main make targets are listed below. Every stage writes
 | `make top-gds` | the top to its final database and GDS on the tile's views |
 | `make tile-scan-shift`, `make top-scan-shift` | the scan flush of each level's chains (with `test-` the broken cases) |
 | `make checks`, `make test-checks` | the project's own checks, and each seen failing on its bad input |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make unit`, `make test-unit` | short runs of the unit benches (tail, array, buffers, ring node, SRAM model), and each seen failing on its bad input |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlists with and without scan, SPEF, plain SDC for each mode, pin tables and timing reports by interface of both levels, with a manifest, in `build/handoff` |
+| `make views`, `make test-handoff` | the top's marked LEF, Liberty and SDC copied into `views/` for a commit, and each hand-off check seen failing on its bad input |
 | `make check-floorplan-tile`, `make check-floorplan-top` | floorplan and scan targets of a placed level |
 | `bash tb/run.sh` | the top-level testbench, all eight runs |
 | `python3 model/check_model.py` | the reference model against Python's decimal module |
