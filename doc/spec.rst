@@ -61,6 +61,24 @@ At ``PP_PER_TILE`` 5 the 35 rows fill tiles 0 to 6, and tile 7 sees five
 zero digits. It adds no row but still shifts the sum and retires five
 digits. The head has no rows and is one register bank.
 
+1.3 Departures from the Requirements
+------------------------------------
+
+The requirements name injection rounding for the tail. The tail instead
+adds first and rounds afterwards. T1 and T2 add the carry-save upper part
+of the product into plain BCD, and T4 detects the round-up from the round
+digit, the sticky bit, the rounding direction and the sign, then increments
+the kept digits (section 3.8). The rounding unit of *An IEEE 754-2008 Decimal
+Parallel and Pipelined FPGA Floating-Point Multiplier*, part 3 ("Decimal
+Floating-Point Multiplier"), works in the same order, with its round-up
+detection after the carry-propagate adder. Function, latency and the stage
+count are unchanged. The reason is that the retired digits already arrive
+in plain BCD, so once the upper part is added the whole product is plain.
+The window is then cut from plain digits and includes the carry of the
+shifted-out digits by construction. Injection would have needed a compound
+36-digit add of the carry-save upper part for both product lengths, and that
+carry computed on the side (review finding R17).
+
 2. Pipeline
 ===========
 
@@ -317,14 +335,8 @@ shorter length. A product of coefficients of lx and ly digits is below
 10\ :sup:`lx+ly` - 10\ :sup:`ly`, so at the longer length its top 34 digits
 are never all nines.
 
-The plan rounded by injection. A rounding constant was to be added at the
-round digit of each window, together with the carry-save upper part, in a
-compound carry-lookahead adder of 36 digits, and the carry that shifted-out
-carry-save digits send into the window was to be computed on the side. The
-retired digits already arrive in plain BCD, so adding the upper part first
-makes the whole product plain. The window is then cut from plain digits, and
-the carry from shifted-out digits is included by construction. The function
-and the stage count are unchanged (review finding R17).
+Rounding after the add departs from the injection rounding that the
+requirements name, for the reason given in section 1.3.
 
 3.9 Exponent, Subnormal and Clamp Shifts
 ----------------------------------------
@@ -902,6 +914,64 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
 states, with ``scan_en`` as their test enable. ``gate_force`` is the
 synchronized GATEOVR bit of CTRL, carried through every tile (review finding
 R6).
+
+8.3 Gate Enables
+----------------
+
+A gated bank loads only at a rising edge of ``clk`` at which its gate is
+open. The gate is open at an edge at which any of four terms is high, and
+closed at every other edge:
+
+* valid, when the operation that the bank would load is valid,
+* override, the unit's copy of ``gate_force``,
+* reset, the core reset as it reaches the bank,
+* test, ``scan_en``.
+
+The clock of a bank thus runs on valid data, with the override set, in reset
+and in scan, and the bank holds its contents at every other edge. The
+operand buffer, the feeder and the head take ``gate_force`` from its
+synchronizer. Each tile registers it once, clears that copy in reset, gates
+both of its banks with it and passes it east, so the gates of tile t follow
+``gate_force`` t + 1 edges later, and those of the tail and the result
+buffer 8 edges later. The valid and reset terms of each gate are listed
+below.
+
+================= ============== ================= ====================== ==========================
+Gate              Unit           Bank              Valid term             Reset term
+================= ============== ================= ====================== ==========================
+``u_input_gate``  operand buffer input register    operand accepted       ``reset``
+                                                   (``op_valid`` and
+                                                   ``op_ready``)
+``u_f1_gate``     operand buffer F1                ``read_valid``         ``reset``
+``u_gate_f2``     feeder         F2                ``f1_valid``           ``reset_in``
+``u_gate_f3``     feeder         F3                ``valid_f2``           ``reset_f2``, one edge
+                                                                          after ``reset_in``
+``u_gate_f4``     feeder         F4                ``valid_f3``           ``reset_f3``, two edges
+                                                                          after ``reset_in``
+``u_gate_h1``     head           H1                ``side_in.valid``      ``reset_in``, the
+                                                                          feeder's ``reset_out``
+``u_gate_first``  tile           tile t, 1         ``side_in.valid``      ``reset_in``
+``u_gate_second`` tile           tile t, 2         ``valid_first``        ``reset_first``, one
+                                                                          edge after ``reset_in``
+``u_t1_gate``     tail           T1                ``side_in.valid``      ``reset_in``, the reset
+                                                                          leaving tile 7
+``u_tn_gate``     tail           Tn, n = 2 to 5    valid bit of Tn-1      ``reset_in``
+``u_head_gate``   result buffer  port register     ``head_load``          ``reset``
+``u_skid_gate``   result buffer  skid register     ``skid_load``          ``reset``
+================= ============== ================= ====================== ==========================
+
+The port and skid registers of the result buffer load on ``head_load`` and
+``skid_load`` alone, whichever term opens their gates, so a result that
+waits on the result port holds while the override is set.
+
+A gate that opens more often than this changes only power, and is not seen
+at the ports of ``dfm``. The benches of the tile and of the feeder alone
+(``tb/dfm_tile_tb.sv``, ``tb/dfm_feeder_tb.sv``) therefore present a
+different input at every edge, follow each gate's terms edge by edge, and fail
+where the outputs show a bank that loaded at an edge at which its gate must
+be closed, or held at an edge at which it must be open. They run each term
+alone: a valid operation, the override set and cleared, reset held and
+pulsed, and ``scan_en`` (RTL only, where no chain is stitched).
 
 9. Power
 ========

@@ -105,7 +105,7 @@ checks-estimated: estimated-views
 # and the flat cases from the views of the flat checks (VIEWS).
 BAD        := $(CHECKS)/bad
 TEST_NAMES := test-check-reset-x test-check-cells test-check-array test-check-hops test-check-clock test-check-flat \
-              test-check-spef
+              test-check-spef test-check-gates
 
 .PHONY: $(TEST_NAMES)
 
@@ -169,6 +169,23 @@ test-check-flat:
 	! FLAT_TOP=$(BAD)/flat/dfm FLAT_TILE=$(VIEWS)/dfm_tile CORNER=SS MODE=func REPORT=$(BAD)/flat.paths \
 	  $(STA) tools/flat/timing_check.tcl > $(BAD)/flat.log 2>&1
 	grep '^FAIL  setup_u_tile3_to_u_tile4 ' $(BAD)/flat.log
+
+# A copy of the RTL with one clock gate open too often, run in the gate bench
+# of its unit: the tile's first gate with its test enable inverted, the tile's
+# second gate and the feeder's F3 gate open at every edge
+define gate_case
+	rm -rf $(BAD)/gates/$(1) && mkdir -p $(BAD)/gates/$(1)
+	cp -r rtl $(BAD)/gates/$(1)/
+	sed -f tests/cases/gates_$(1).sed rtl/$(2) > $(BAD)/gates/$(1)/rtl/$(2)
+	! cmp -s rtl/$(2) $(BAD)/gates/$(1)/rtl/$(2)
+	! RTL=$(BAD)/gates/$(1)/rtl BUILD=$(BAD)/gates/$(1)/bench bash tb/run.sh $(3) > $(BAD)/gates/$(1).log 2>&1
+	grep '^$(3) .*BENCH FAIL gates: $(4)' $(BAD)/gates/$(1).log
+endef
+
+test-check-gates:
+	$(call gate_case,tile_test_enable_inverted,dfm_tile.sv,tile_gates,override set)
+	$(call gate_case,tile_second_open,dfm_tile.sv,tile_gates,override cleared)
+	$(call gate_case,feeder_f3_open,dfm_feeder.sv,feeder_gates,test enable)
 
 # The flow's SPEF read passes the tile's routed SPEF and stops on a copy
 # that names a net the design lacks

@@ -37,6 +37,13 @@ output_ns = [-0.011, 0.775]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
+# The tile alone, driven at its ports, with each gate's opening judged
+# against its enable terms edge by edge
+[[extra_bench]]
+top      = "dfm_tile_tb"
+files    = ["tb/dfm_tile_tb.sv"]
+plusargs = ["+test=gates"]
+
 # The top's SRAMs stand in the bench that tests the tile in place
 [[macro]]
 name  = "fakeregfile_128x64"

@@ -7,12 +7,12 @@ set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
-TESTS_ALL="special random backpressure core_reset ring_reset parity gate_override workload"
+TESTS_ALL="special random backpressure core_reset ring_reset parity gate_override workload tile_gates feeder_gates"
 TESTS="${*:-$TESTS_ALL}"
 PERIOD_NS=0.943
 THREADS="${THREADS:-2}"
-BUILD=build/bench
-OBJECT=$BUILD/obj
+BUILD="${BUILD:-build/bench}"
+RTL="${RTL:-rtl}"
 
 mkdir -p "$BUILD"
 
@@ -32,29 +32,49 @@ cmp -s "$CLOCK_GATE.new" "$CLOCK_GATE" || mv "$CLOCK_GATE.new" "$CLOCK_GATE"
 rm -f "$CLOCK_GATE.new"
 
 # design files: package first, then every other module
-SOURCES="rtl/dfm_pkg.sv"
-for file in rtl/*.sv; do
-  [ "$file" = rtl/dfm_pkg.sv ] || SOURCES="$SOURCES $file"
+SOURCES="$RTL/dfm_pkg.sv"
+for file in "$RTL"/*.sv; do
+  [ "$file" = "$RTL/dfm_pkg.sv" ] || SOURCES="$SOURCES $file"
 done
-SOURCES="$SOURCES tb/models/fakeregfile_128x64.sv $CLOCK_GATE tb/dfm_tb.sv"
+SOURCES="$SOURCES tb/models/fakeregfile_128x64.sv $CLOCK_GATE"
 
-# build
-start=$(date +%s.%N)
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-       --top-module dfm_tb -Mdir "$OBJECT" -o dfm_tb -j "$THREADS" $SOURCES > "$BUILD/build.log" 2>&1; then
-  grep -m 20 '%Error' "$BUILD/build.log"
-  echo "build: FAIL (see $BUILD/build.log)"
-  exit 1
-fi
-printf "build: %.1f s\n" "$(echo "$(date +%s.%N) - $start" | bc)"
+# The top-level bench runs every test but the gate tests, which have benches
+# of the tile and of the feeder alone with one run each.
+bench_of() {
+  case $1 in
+    tile_gates)   echo dfm_tile_tb ;;
+    feeder_gates) echo dfm_feeder_tb ;;
+    *)            echo dfm_tb ;;
+  esac
+}
+
+# builds
+for bench in dfm_tb dfm_tile_tb dfm_feeder_tb; do
+  for test in $TESTS; do
+    [ "$(bench_of "$test")" = $bench ] || continue
+    start=$(date +%s.%N)
+    if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+           --top-module $bench -Mdir "$BUILD/$bench" -o $bench -j "$THREADS" $SOURCES tb/$bench.sv \
+           > "$BUILD/$bench.build.log" 2>&1; then
+      grep -m 20 '%Error' "$BUILD/$bench.build.log"
+      echo "build $bench: FAIL (see $BUILD/$bench.build.log)"
+      exit 1
+    fi
+    printf "build %s: %.1f s\n" $bench "$(echo "$(date +%s.%N) - $start" | bc)"
+    break
+  done
+done
 
 # runs
 failures=0
 total=0
 for test in $TESTS; do
   log=$BUILD/$test.log
+  bench=$(bench_of "$test")
+  plusarg=$test
+  [ $bench = dfm_tb ] || plusarg=gates
   start=$(date +%s.%N)
-  "$OBJECT/dfm_tb" "+test=$test" "+period_ns=$PERIOD_NS" > "$log" 2>&1
+  "$BUILD/$bench/$bench" "+test=$plusarg" "+period_ns=$PERIOD_NS" > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
