@@ -37,7 +37,7 @@ $(TOP)/eco_groute.odb: $(TOP)/route.odb flow/dfm/route.tcl $(TOP_FLOW)
 $(TOP)/eco.odb: $(TOP)/eco_groute.odb flow/dfm/route.tcl $(TOP_FLOW)
 	$(call route_rounds,$(TOP_BACKEND_ENV),$(TOP),flow/dfm/route.tcl)
 
-$(TOP)/final.odb: $(TOP)/eco.odb flow/dfm/final.tcl flow/dfm/hops.tcl $(TOP_FLOW)
+$(TOP)/final.odb: $(TOP)/eco.odb flow/dfm/final.tcl $(TOP_FLOW)
 	$(TOP_BACKEND_ENV) STEP=final $(call run,$(OPENROAD) flow/dfm/final.tcl,$(TOP)/final.log)
 
 $(TOP)/final.v $(TOP)/final.def: $(TOP)/final.odb

@@ -104,7 +104,7 @@ checks-estimated: estimated-views
 # checking session only. The database cases start from the placed levels,
 # and the flat cases from the views of the flat checks (VIEWS).
 BAD        := $(CHECKS)/bad
-TEST_NAMES := test-check-reset-x test-check-cells test-check-array test-check-hops test-check-clock test-check-flat \
+TEST_NAMES := test-check-reset-x test-check-cells test-check-array test-check-clock test-check-flat \
               test-check-spef test-check-gates
 
 .PHONY: $(TEST_NAMES)
@@ -141,14 +141,6 @@ test-check-array:
 	grep '^PASS  pin_offsets ' $(BAD)/array_wires.log
 	grep '^FAIL  straight_hops .* 0 of [0-9]* hops unrouted, 1 leave' $(BAD)/array_wires.log
 	grep '^FAIL  tile_crossings .* 1 wires of ' $(BAD)/array_wires.log
-
-# Two crooked hops, one whose track another net takes: the final stage's
-# redrawing of hops stops on the second
-test-check-hops:
-	mkdir -p $(BAD)
-	! $(TOP_ENV) DATABASE=$(TOP)/place.odb EDIT=tests/cases/hops_blocked_track.tcl \
-	  $(OPENROAD) tools/hop_check.tcl > $(BAD)/hops.log 2>&1
-	grep '^FAIL  hop_tracks .* lies on its track' $(BAD)/hops.log
 
 # A tile whose Liberty view puts its flops 900 ps behind its clock pin
 test-check-clock:

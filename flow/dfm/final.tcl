@@ -10,9 +10,7 @@ set ::clock_tree_built 1
 # Database, netlist and reports
 # -----------------------------------------------------------------------------
 if {$step eq "final"} {
-  source $flow_dir/dfm/hops.tcl
   load_stage eco $build_dir/route.spef
-  straighten_hops
   separate_net_names
 
   # Both are written before extraction, which drops the router's patches

@@ -191,6 +191,25 @@ if {$step eq "global"} {
 # -----------------------------------------------------------------------------
 # Detailed routing and fill
 # -----------------------------------------------------------------------------
+# The router cuts its workers along the gcell grid, and a worker whose edge
+# lies on a hop's track reroutes the hop off that track. For the router the
+# rows start an odd half gcell below the die, so that no row edge meets an
+# M4 or M6 track, all of which are on even coordinates. Each guide then
+# reaches about half a gcell further on either side.
+proc shift_router_grid {} {
+  set block   [ord::get_db_block]
+  set grid    [$block getGCellGrid]
+  set columns [$grid getGridX]
+  set rows    [$grid getGridY]
+  set step_x  [expr {[lindex $columns 1] - [lindex $columns 0]}]
+  set step_y  [expr {[lindex $rows 1] - [lindex $rows 0]}]
+  set die     [$block getDieArea]
+  set origin  [expr {[$die yMin] - ($step_y / 2 | 1)}]
+  $grid resetGrid
+  $grid addGridPatternX [lindex $columns 0] [llength $columns] $step_x
+  $grid addGridPatternY $origin [expr {([$die yMax] - $origin) / $step_y}] $step_y
+}
+
 # Fill goes in ahead of the router, which it does not hinder, so that a
 # failure to fill stops the stage before the long routing run.
 if {$step eq "detail"} {
@@ -198,6 +217,7 @@ if {$step eq "detail"} {
   filler_placement $fill_cells
   check_placement -verbose
 
+  shift_router_grid
   detailed_route \
     -output_drc      $build_dir/route.drc \
     -droute_end_iter 64 \
@@ -318,6 +338,7 @@ if {$step eq "eco_route"} {
   source $flow_dir/lib/eco.tcl
   set round $::env(ROUND)
   load_stage [expr {$round == 1 ? "eco_groute" : "eco_retry"}] placement
+  shift_router_grid
   route_eco $round $fill_cells
 
   write_def $build_dir/eco.def
