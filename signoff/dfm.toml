@@ -94,3 +94,17 @@ hold   = { scan_en = 0, "SDFH*/SE" = 0, "ICG*/SE" = 0, "u_tile*/scan_in*" = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops are swapped in and the eight chains stitched after synthesis"
+
+# Text views for chip integration, committed from a make signoff run and
+# written again by make handoff
+[[rebuilt]]
+committed = "views/dfm.lef"
+built     = "build/handoff/views/dfm.lef"
+
+[[rebuilt]]
+committed = "views/dfm_*.lib"
+built     = "build/handoff/views/dfm_*.lib"
+
+[[rebuilt]]
+committed = "views/dfm_*.sdc"
+built     = "build/handoff/views/dfm_*.sdc"

@@ -30,11 +30,17 @@ def files_under(folder):
     return sorted(found)
 
 
-# Untracked files count as dirty too, since a new script can shape a view
+# Untracked files count as dirty too, since a new script can shape a view.
+# The tile's sign-off records its figures in runs/signoff.csv while the top
+# is still being built, so that file alone does not make a build dirty.
+RECORD = "runs/signoff.csv"
+
+
 def commit():
     head = subprocess.run(["git", "rev-parse", "HEAD"], check=True, capture_output=True, text=True).stdout.strip()
     status = subprocess.run(["git", "status", "--porcelain"], check=True, capture_output=True, text=True).stdout
-    return head + ("-dirty" if status.strip() else "")
+    changed = [line for line in status.splitlines() if line[3:] != RECORD]
+    return head + ("-dirty" if changed else "")
 
 
 def write(folder):
