@@ -8,7 +8,9 @@ against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the hazards of the design itself. Only faults
 shown by a failing case are listed. Items R15 to R21 come from the same
 review of later changes of the architecture, each with its failing case or
-its reason.
+its reason. Items R22 to R29 come from a reading of the landed design at
+89a34ac (its documents, run records and scripts), and each names the run
+that answers it.
 
 The table below gives each fault with its severity, the fix now in the
 specification (``doc/spec.rst``) and the interface specification
@@ -269,11 +271,96 @@ covers it. Bench runs are named by their argument ``+test=NAME``.
        715 ps and its 200 ps input delay.
      - Sign-off slack of the tile at SS. The flat timing script at SS on
        every hop. The skew script.
+   * - R22
+     - Router violations. The tile's ECO left 75 router markers (spacing,
+       shorts and end-of-line rules on M1 to M3) in the make signoff run
+       at 6f99ce4, and an earlier build left 70 at the tile and 259 at the
+       top. Sign-off's DRC ran on 36 of the tile's 50 windows and 102 of
+       the top's 506, so its clean verdict did not show a clean layout.
+     - high
+     - Every ECO that left markers had stopped on DRT-1231 (a pin without
+       access point, on a net that it had not changed) and run the router
+       again in the same session, and every ECO without that stop ended
+       with none. The ECO's detailed routing is now a stage of its own, and
+       after DRT-1231 the net is unrouted and a new session routes again.
+       Detailed routing and the ECO's routing fail on any marker.
+     - Figures ``route_drc_markers`` and ``eco_route_drc_markers`` of each
+       level in ``make signoff``. A trial on the tile's routed database of
+       6f99ce4 ended its second session with 0 markers
+       (``runs/clean_rebuild.rst``).
+   * - R23
+     - DRC sample. Sign-off's DRC and mutants each rest on one draw.
+     - medium
+     - Two further draws of ``drc`` and ``mutants`` at each level on the
+       layouts of the clean rebuild (``--seed``).
+     - ``runs/clean_rebuild.rst``, with the windows that each draw ran.
+   * - R24
+     - Clock-gate mutants. The tile's ``u_gate_first`` test enable
+       inverted, the tile's ``enable_second`` force term stuck at 1 and the
+       feeder's ``u_gate_f3`` force term stuck at 1 survived sign-off's
+       draw, since the bench does not observe when a gate opens.
+     - low
+     - The specification gives each gate's enable terms (section 8.3). Tile
+       and feeder benches drive a new input at every edge and judge each
+       gate's opening at the unit's ports; the tile's runs in sign-off as
+       an extra bench. The feeder's survivor changes only registers that
+       no port of ``dfm`` reads, so no bench of the top can catch it, and
+       it stays a survivor of the top's draw.
+     - ``tile_gates`` and ``feeder_gates`` in ``tb/run.sh``, each failing
+       on its mutant (``make test-check-gates``). Sign-off ``mutants`` of
+       the tile.
+   * - R25
+     - Typical corner. Sign-off judges clock slew and hold at TT, while
+       the flow loaded SS and FF and repaired hold with 10 ps of margin for
+       TT and for the gap between the two extractions.
+     - medium
+     - The clock, global-route and ECO stages load SS, TT and FF. The
+       ECO's hold margin is 3 ps at both levels, from the difference
+       between its own hold figure and sign-off's on the same layout,
+       0.9 ps at the tile and 0.6 ps at the top at 6f99ce4.
+     - Sign-off hold at TT and FF in the clean rebuild.
+   * - R26
+     - Top fanout. Placement repair left 14 buffered nets of over 64 loads,
+       one at 0.3379 ns slew at FF, which the ECO sized and split.
+     - medium
+     - Placement repair splits each buffered net of over 64 loads in two
+       parallel halves. A fanout bound of 32 instead put a second buffer in
+       series on the path from ``res_ready`` to the skid gate, at -10.7 ps
+       at global route in a trial. The ECO no longer sizes or splits, and
+       the load gathering shared with the clock stage is one procedure.
+     - Figure ``fanout_nets_split`` of the top's placement repair.
+       Sign-off ``electrical`` on the top.
+   * - R27
+     - Hops drawn by script. The final stage redrew 14 hops that the
+       router took off their track.
+     - low
+     - The 14 hops lay on two tracks at gcell boundaries, where the
+       router's first iterations cut their work areas. The top's router
+       rows start half a row below the die, and the redrawing is removed.
+     - ``make check-array`` (hops off their track). A detailed routing of
+       the last build's global routes with the rows shifted left 0 of
+       6,524 hops off track.
+   * - R28
+     - Rounding method. The requirements name injection rounding for the
+       tail, and the tail adds first and rounds afterwards (R17).
+     - none (departure)
+     - Stated as a departure from the requirements in the specification
+       (section 1.3), with its reason. Function, latency and stage count
+       are unchanged.
+     - ``tests/tail/run_tail_bench.sh``. ``+test=special`` and
+       ``+test=random``.
+   * - R29
+     - Unit benches in CI. ``make ci`` ran the top bench and the model
+       check, but not the tail, control, array or SRAM model benches.
+     - medium
+     - Short runs of each bench in ``make ci`` (``make unit``), each seen
+       failing on its bad input (``make test-unit``).
+     - ``make ci``.
 
-Two faults were suspected and not shown, and stay open. The first is the
-timing of F4, where the second half of the 3X add and the selection of the
-head's rows are in series. It is settled by the feeder's synthesized and
-placed timing at SS. The second concerns the clock-gate override. GATEOVR
-changes power only, so a mutant that breaks it changes no result and can
-survive the bench. It may need the equivalence argument of R6 or a power
-comparison in ``+test=gate_override``.
+Two faults were suspected and not shown. The first is the timing of F4,
+where the second half of the 3X add and the selection of the head's rows
+are in series. It is settled by the feeder's synthesized and placed timing
+at SS. The second concerns the clock-gate override. GATEOVR changes power
+only, so a mutant that breaks it changes no result and can survive the top
+bench. The gate benches of R24 judge every gate of the tile and the
+feeder with the override set and cleared.

@@ -659,6 +659,12 @@ south of the tile row               9.79 um   clock trunk
 north of the tile row               2.09 um   none
 =================================== ========= ===============================
 
+The detailed router cuts its work areas along the global-routing grid and
+reroutes a net that runs along such an edge. A hop whose track fell on a
+grid row left its track in this way (14 of 6,524 hops in the make signoff
+run at 6f99ce4), so the top's router rows start half a row below the die,
+where no M4 or M6 track lies on a row edge.
+
 Tiles route signals on M2 to M6 and the top on M2 to M7, and M1 carries the
 cell rails. The top has an M7 signal blockage over every tile, so its M7
 over the tiles carries only the supply mesh.

@@ -1,29 +1,29 @@
 name,figure,value
 dfm,bench_throughput_pct,100
-dfm,cell_area_um2,3412.58
+dfm,cell_area_um2,3340.26
 dfm,core_area_um2,46978.9
 dfm,die_area_um2,47336.1
 dfm,excepted_endpoints,248
 dfm,exceptions,10
-dfm,hold_slack_ns,0.009638
+dfm,hold_slack_ns,0.003704
 dfm,max_delays_ns,15.943
 dfm,period_ns,0.943
-dfm,power_mw,177.821
-dfm,setup_slack_ns,0.01574
+dfm,power_mw,176.832
+dfm,setup_slack_ns,0.011612
 dfm,synth_cells,19683
 dfm,timed_endpoints,35360
-dfm,wire_length_um,187446
+dfm,wire_length_um,186647
 dfm_tile,bench_throughput_pct,100
-dfm_tile,cell_area_um2,2427.35
+dfm_tile,cell_area_um2,2391.41
 dfm_tile,core_area_um2,3658.41
 dfm_tile,die_area_um2,3779.66
 dfm_tile,excepted_endpoints,2
 dfm_tile,exceptions,2
-dfm_tile,hold_slack_ns,0.009089
+dfm_tile,hold_slack_ns,0.002833
 dfm_tile,max_delays_ns,0.06
 dfm_tile,period_ns,0.943
-dfm_tile,power_mw,11.3812
-dfm_tile,setup_slack_ns,0.008593
+dfm_tile,power_mw,11.2827
+dfm_tile,setup_slack_ns,0.001432
 dfm_tile,synth_cells,13781
 dfm_tile,timed_endpoints,12479
-dfm_tile,wire_length_um,84457.3
+dfm_tile,wire_length_um,81849.9

@@ -18,147 +18,121 @@ the runs that decided something in `runs/`.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure and the run that made it. `make signoff` rebuilt both
-levels from an empty build folder at commit 6f99ce4, end to end without a
-restart (`runs/hold.rst` section 5). The top's ECO then ran again on that
-build's routed top, with commit 25fb801 and then with commit 9ca9550,
-outside `make` at 8 threads, and each was taken into the build folder,
-followed by `make top-gds`, the top's scan flush, its sign-off,
-`make checks test-checks` and `make handoff` (`runs/hold.rst` sections 6
-and 7). The tile's figures come from its whole sign-off run in the
-`make signoff` run, the top's from the whole sign-off run after the ECO of
-9ca9550 (`signoff run signoff/<level>.toml --record`, figures in
-`runs/signoff.csv`), and the own checks (`make checks`) from the final
-databases after that ECO. The RTL is that of commit f598e74. Both levels
-are signed off (SIGNOFF PASS).
+Every figure below comes from one run: `make signoff` from a fresh clone of
+commit 5b45510 with an empty build folder, at 8 threads, end to end without
+a restart (22:27 to 00:54, `runs/clean_rebuild.rst`). It built both levels
+to GDS, ran both scan flushes, the sign-off of each level with `--record`
+(figures in `runs/signoff.csv`), the hand-off, the own checks
+(`make checks`) and their bad inputs (`make test-checks`). The RTL is that
+of commit f598e74. Both levels are signed off (SIGNOFF PASS).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact to `model/dfm_model.py` | 8 of 8 bench runs pass at both levels | sign-off `bench`; `bash tb/run.sh` |
+| Function | bit-exact to `model/dfm_model.py` | every bench run passes at both levels | sign-off `bench` |
 | Reference model | agrees with IEEE 754-2008 Decimal128 | 238,728 cases, 0 mismatches | `python3 model/check_model.py` |
-| Throughput | one result per cycle | 100.00 results per 100 cycles | bench run `workload` |
+| Throughput | one result per cycle | 100.00 results per 100 cycles | sign-off `bench`, goal met |
 | Latency | at most 27 edges read to write, 2 per tile | 27; 31 edges port to port, checked exactly | bench run `workload` |
-| Setup at SS, 5% OCV | no negative slack | tile +8.6 ps; top +15.7 ps | tile and top sign-off |
-| Hold at SS and FF | met | tile +9.1 ps FF, +22.4 ps SS; top +9.6 ps FF, +17.3 ps TT, +29.2 ps SS | tile and top sign-off |
-| Port budgets | 425 ps in, 470 ps out, 2.0 ns ring | met at every corner and mode; port-register skew 20.0 ps | top sign-off |
-| Clock insertion | at most 595 ps | 472.2 ps at SS, 299.5 ps at FF, over 20,917 flops | `make check-clock-SS`, `check-clock-FF` |
-| Clock skew | 100 ps across the hierarchy, 20 ps between tiles at FF | 57.3 ps at SS, 29.5 ps at FF; neighbouring tiles 2.1 ps at FF | as above |
-| Clock slew | 60 ps at TT (sign-off) | tile 22.3 ps; top 52.2 ps | tile and top sign-off |
-| Signal slew | the kit's 0.32 ns | met at both levels; top worst 0.2928 ns at FF | tile and top sign-off `electrical` |
-| SLVT share | at most 25% per level | tile 1.9%, top 1.0% | `make check-cells-tile`, `check-cells-top` |
-| Hold buffers | under 8% of cell area | tile 5.00%, top 4.46% | as above |
-| Static IR drop | 1.5% tile + 1.5% top | tile 0.53%; top 0.96% | tile and top sign-off |
-| Tile outline | ratio 2.3, 56% | 40.93 x 92.34 um, ratio 2.304, 55.8% at floorplan, 67.0% routed | `make check-cells-tile`, tile sign-off |
-| Top regions | 54% | 55.0% west, 55.2% east at floorplan; 65.0% and 63.4% routed | `make check-cells-top` |
+| Setup at SS, 5% OCV | no negative slack | tile +1.4 ps; top +11.6 ps | sign-off `slack` |
+| Hold at SS, TT and FF | met | tile +2.8 ps FF, +9.2 ps TT, +20.0 ps SS; top +3.7 ps FF, +9.9 ps TT, +18.8 ps SS | sign-off `slack` |
+| Port budgets | 425 ps in, 470 ps out, 2.0 ns ring | met at every corner and mode; port-register skew 20.4 ps | top sign-off |
+| Clock insertion | at most 595 ps | 476.4 ps at SS, 303.8 ps at FF, over 20,917 flops | `make check-clock-SS`, `check-clock-FF` |
+| Clock skew | 100 ps across the hierarchy, 20 ps between tiles at FF | 58.3 ps at SS, 32.5 ps at FF; neighbouring tiles 6.2 ps at FF | as above |
+| Clock slew | 60 ps at TT | tile 21.4 ps; top 56.5 ps | sign-off `clocks` |
+| Signal slew | the kit's 0.32 ns | tile worst 0.266 ns, top worst 0.2805 ns, at SS | sign-off `electrical` |
+| SLVT share | at most 25% per level | tile 2.0%, top 1.2% | `make check-cells-tile`, `check-cells-top` |
+| Hold buffers | under 8% of cell area | tile 3.59%, top 3.02% | as above |
+| Static IR drop | 1.5% tile + 1.5% top | tile 0.59%; top 0.88% | sign-off `ir` |
+| Tile outline | ratio 2.3, 56% | 40.932 x 92.34 um (3,779.7 um2, goal at most 3,785), 55.8% at floorplan, 66.0% routed | sign-off `goals`, `make check-cells-tile` |
+| Top outline | 54% for the top's own logic | 454.194 x 104.22 um (47,336.1 um2, goal at most 47,400); 55.0% west, 55.2% east at floorplan | sign-off `goals`, `make check-cells-top` |
 | Plain channels | at most 10 um | 5.0 um between tiles, 9.79 um south, 2.09 um north | `make check-floorplan-top` |
-| Tile size | planned 21,000 cells | 13,781 synthesized, 17,880 routed | tile sign-off |
-| Top's own size | planned 17,000 cells | 19,683 synthesized, 24,107 routed | top sign-off |
-| Array checks | straight hops, no signal over a tile | pin offsets 0 of 6,524 hops; 0 hops leave their track (14 drawn straight by the final stage); 0 wires over a tile | `make check-array` |
-| Flat timing | setup and hold on every tile-to-tile path at SS and FF | every hop met: setup +100.0 ps at SS, hold +49.3 ps at FF at the worst | `make check-flat-*` |
+| Tile size | planned 21,000 cells | 13,781 synthesized, 17,391 routed | tile sign-off |
+| Top's own size | planned 17,000 cells | 19,683 synthesized, 23,178 routed | top sign-off |
+| Router | no violations | 0 markers after routing and after the ECO's routing at both levels | figures `route_drc_markers`, `eco_route_drc_markers` |
+| Array checks | straight hops, no signal over a tile | 0 of 6,524 hops with pin offsets or off their track, every hop routed by the router; 0 wires over a tile | `make check-array` |
+| Flat timing | setup and hold on every tile-to-tile path at SS and FF | every hop met: setup +98.7 ps at SS, hold +43.6 ps at FF at the worst | `make check-flat-*` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 19 of 20; tile 29 of 30, 19 of 20 | sign-off `mutants` |
-| DRC, LVS | clean | tile clean in 36 of 50 windows; top 0 violations in the 102 of 506 windows that the deck ran; LVS clean at both | sign-off `drc`, `lvs` |
-| Power | (for information) | tile 11.38 mW, top 177.8 mW with its tiles and SRAMs, workload at TT | sign-off `power` |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 20 of 20 (with its gate bench); top 30 of 30, 19 of 20 | sign-off `mutants` |
+| DRC, LVS | clean | 0 violations in the windows that the deck ran (tile 36 of 50, top 102 of 506); further draws in `runs/clean_rebuild.rst`; LVS clean at both | sign-off `drc`, `lvs` |
+| Power | (for information) | tile 11.28 mW, top 176.8 mW with its tiles and SRAMs, workload at TT | sign-off `power` |
 
 ## Status
 
-Both levels are signed off.
-
-* Tile: SIGNOFF PASS, 26 checks passed and none open, in the `make signoff`
-  run at 6f99ce4 (`runs/excerpts/dfm_tile_signoff_hold.txt`): setup +8.6 ps
-  at SS, hold +9.1 ps at FF, IR drop 0.53%, DRC and LVS clean.
-* Top, ECO of 9ca9550: SIGNOFF PASS, 29 checks passed and none open
-  (`runs/excerpts/dfm_signoff_fanout_eco.txt`): setup +15.7 ps at SS, hold
-  +9.6 ps at FF, clocks (skew 37.4 ps, slew 52.2 ps at TT), IR drop 0.96%,
-  electrical (worst slew 0.2928 ns at FF), DRC, LVS, gatesim, equivalence,
-  mutants and levels.
-* Top in the `make signoff` run at 6f99ce4
-  (`runs/excerpts/dfm_signoff_hold.txt`): every check but electrical passed
-  (setup +6.9 ps, hold +9.4 ps, the old hold row on `res_ready` found
-  clear); electrical failed on the `scan_en` port, which met six flops'
-  scan enables with no buffer between. The ECO of 25fb801 buffered it
-  (`runs/excerpts/dfm_signoff_port_eco.txt`), and its sign-off failed only
-  the slew at FF on one net of 117 loads (0.3379 ns), which the ECO of
-  9ca9550 splits.
-* Own checks on the final data (`make checks`): reset X simulation, SLVT
-  share, hold-buffer area, utilization, clock insertion and skew at SS and
-  FF, flat timing of every tile-to-tile hop and the array checks pass, and
-  each fails on its bad input (`make test-checks`), as does the flow's
-  SPEF read (`make test-check-spef`). The scan flush of both levels passes
-  and fails on its broken cases.
+Both levels are signed off in the one run above: tile SIGNOFF PASS with 27
+checks passed (`runs/excerpts/dfm_tile_signoff_clean_rebuild.txt`), top
+SIGNOFF PASS with 29 (`runs/excerpts/dfm_signoff_clean_rebuild.txt`), and
+`signoff/pending` holds no row. Every own check passed and failed on its
+bad input.
 
 Closed:
 
-* Specification, interface, review table (R1 to R21), reference model and
+* Specification, interface, review table (R1 to R29), reference model and
   digit-level array model.
-* Full RTL at `PP_PER_TILE` 5, testbench with 100% line and branch coverage
-  and mutants above their bars at both levels.
-* RTL freeze: the RTL is frozen at commit f598e74. Later RTL changes need a
-  reason from a report, a review or a failing test.
-* Flow of both levels from synthesis to GDS with scan, clock trees, routing,
-  a timing ECO stage on the routed database and, at the top, hops drawn
-  straight in the final stage. `make signoff` rebuilds both levels from an
-  empty build folder, runs both scan flushes, sign-off of both levels with
-  `--record`, the own checks and the hand-off views (GDS, LEF, Liberty at
-  SS, TT and FF each from a session of its own, netlist, SPEF, plain SDC
-  for both modes, and the slow- and fast-corner paths of each level, in
-  `build/handoff`). It ran end to end from an empty folder at 6f99ce4.
-* Tile: SIGNOFF PASS (`runs/excerpts/dfm_tile_signoff_hold.txt`).
-* Top: SIGNOFF PASS (`runs/excerpts/dfm_signoff_fanout_eco.txt`);
-  `signoff/pending` holds no row.
-* Top hold on `res_ready`: the flow chose its port budgets' reference
-  register before reading parasitics, and its ECO read 83 nets, clock nets
-  among them, without wires; both are mended and the stages now time as
-  sign-off does (`runs/hold.rst`). Hold passes at every corner.
-* Extraction that reaches the timer, with the kit's via resistances; every
-  read of the flow's SPEF stops on a name that the design lacks.
+* Full RTL at `PP_PER_TILE` 5, frozen at commit f598e74; testbench with
+  100% line and branch coverage and mutants above their bars at both
+  levels; gate benches of the tile and the feeder; short unit benches in
+  `make ci`.
+* Flow of both levels from synthesis to GDS with scan, clock trees,
+  routing and a timing ECO on the routed database, every step a `make`
+  stage at 8 threads. The router leaves no violation, and a stage fails on
+  any. The repair stages load SS, TT and FF.
+* Closure in one clean rebuild: both levels signed off, both outline goals
+  and the throughput goal met, zero router violations, every own check
+  passing (`runs/clean_rebuild.rst`).
+* Hand-off views of both levels in `build/handoff` with a manifest, and the
+  top's text views committed in `views/`, which sign-off's check `rebuilt`
+  compares with the rebuilt ones. Integration notes in
+  `doc/integration.rst`.
 
 Open:
 
-* The top's final ECO came from a run outside `make` with the committed
-  scripts of 9ca9550 at 8 threads on the routed top of the `make signoff`
-  run at 6f99ce4 (`runs/hold.rst` sections 6 and 7); a `make signoff` on
-  9ca9550 has not run end to end.
+* Release 1.0: the release run (`make signoff` from a clean clone at the
+  release commit, then `signoff run ... --release` at both levels) has not
+  run. The committed views and `runs/signoff.csv` come from the run at
+  5b45510, whose sign-off listed no view for `rebuilt`; that check was run
+  alone afterwards.
+* The top's draw leaves one mutant alive: the feeder's `u_gate_f3` force
+  term stuck at 1 (`rtl/dfm_feeder.sv:60`). It changes only registers that
+  no port of `dfm` reads. The feeder's gate bench (`tb/run.sh
+  feeder_gates`) fails on it, but sign-off's extra benches must have the
+  top's own top module.
+* Further draws at the tile (`--seed`) found one more survivor, a bit of the
+  quintuple multiple's top digit (`rtl/dfm_bcd_from_8421.sv:14` in digit
+  34), not yet answered by a test (`runs/clean_rebuild.rst`).
 
-Known weaknesses, found by reasoning or in the runs and not yet settled:
+## Departures from the requirements
+
+The requirements name injection rounding for the tail. The tail adds first
+and rounds afterwards, detecting the round-up and incrementing the kept
+digits, because the retired digits already arrive in plain BCD and the
+window is then cut from plain digits. Function, latency and stage count are
+unchanged (`doc/spec.rst` section 1.3, review rows R17 and R28).
+
+## Known weaknesses
 
 * The kit's SRAM views give no polarity for `ren_in` and `wen_in`; both are
-  taken as active high, as their names and the kit's behavioural model
-  suggest.
-* The result port's third slot relies on the SRAM holding its read data
-  while `ren_in` is low, which the kit's Liberty does not state.
-* The flow loads SS and FF, not TT; its ECOs repair hold to 10 ps at both
-  levels for TT and for the gap between its extraction and sign-off's.
-* The ECO's detailed routing left 75 router markers in the tile (spacing,
-  shorts and end-of-line rules on M1 to M3), as earlier builds left 70 in
-  the tile and 259 at the top; sign-off's DRC, in the windows that it ran,
-  and LVS passed on those layouts.
-* Mutants that survive sign-off's draw: at the tile, the clock gate's test
-  enable inverted (`rtl/dfm_clock_gate.sv:12`) and the `enable_second`
-  force term stuck at 1 (`rtl/dfm_tile.sv:90`); at the top, the feeder's
-  `u_gate_f3` force term stuck at 1 (`rtl/dfm_feeder.sv:60`). Each changes
-  only when a clock gate opens, which the bench does not observe.
-* Placement repair at the top sets no fanout bound; the ECO sizes and
-  splits the 14 buffered nets of over 64 loads that it leaves, where the
-  tile bounds fanout at 16 before its placement repair.
-* The ECO's fanout split gathers a net's loads with the same six lines as
-  the clock stage's leaf split (`duplicates`); sharing them means a change
-  to the clock stage, left for the next rebuild of the top.
+  taken as active high. The result port's third slot relies on the SRAM
+  holding its read data while `ren_in` is low, which the kit's Liberty does
+  not state.
+* The detailed router can stop in an ECO with DRT-1231 on a pin whose
+  access its own pin access step had found; the stage then routes again in
+  a new session. A second call in the same session had left markers.
+* Sign-off's DRC judges a draw of windows; one window of the tile (x 24.6
+  to 32.7 um, y 0 to 9.2 um) was in none of seven draws.
+* The setup slack of the tile is +1.4 ps at SS. The tile's ECO repairs
+  setup with no margin, since a margin made it resize loads of long nets
+  on optimistic estimates.
 * The top's chains 4 to 7 cross the die in the south channel with 20
   repeaters; the floorplan check allows channel cells below the tiles and
   counts them.
-* The timing ECO re-estimates a net from placement when it resizes one of
-  its loads, so on long nets its own figure is optimistic; it repairs
-  setup with 5 ps of margin at the top and none at the tile.
-* The final stage draws the hops that the router took off their track
-  without the router; sign-off's routing and DRC checks judge them.
 * The static drop estimates that chose the top's M5 pitch came from
   OpenROAD with an assumed activity, not from sign-off's analysis.
 * The flow's scan-enable bound at the tile holds the scan-enable tree to one
   functional period, stricter than the shift mode needs.
 * A change of the tile's views makes every stage of the top out of date,
   even where the tile's LEF is unchanged.
+* The tile and feeder gate benches share their phase drivers and reporting
+  (33 lines in the largest of their runs found by `duplicates`), and the
+  unit benches' make rules for the control benches repeat one shape.
 
 ## Build
 
@@ -188,5 +162,5 @@ The main make targets are listed below. Every stage writes
 | `make handoff` | GDS, LEF, Liberty for each corner, netlists with and without scan, SPEF, plain SDC for each mode, pin tables and timing reports by interface of both levels, with a manifest, in `build/handoff` |
 | `make views`, `make test-handoff` | the top's marked LEF, Liberty and SDC copied into `views/` for a commit, and each hand-off check seen failing on its bad input |
 | `make check-floorplan-tile`, `make check-floorplan-top` | floorplan and scan targets of a placed level |
-| `bash tb/run.sh` | the top-level testbench, all eight runs |
+| `bash tb/run.sh` | the top-level testbench (eight runs) and the tile and feeder gate benches |
 | `python3 model/check_model.py` | the reference model against Python's decimal module |
