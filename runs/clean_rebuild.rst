@@ -206,7 +206,63 @@ Both columns start from the global routes of the make signoff run at
 6f99ce4, routed again with the shift on a copy of the flow outside make;
 the ECO and final stages were not run on it.
 
-6. Not Done
+6. Further DRC and Mutant Draws
+===============================
+
+Sign-off's ``drc`` and ``mutants`` were run again on the final layouts of
+the rebuild with other draws (``signoff run signoff/<level>.toml --only
+drc,mutants --seed N``, at 3 threads for the tile and 4 for the top), and
+the tile's ``drc`` alone with four more. The deck found no violation in
+any draw.
+
+========== ======= ============================ ===============================
+Level      Draw    DRC                          Mutants
+========== ======= ============================ ===============================
+tile       make    0 in 36 of 50 windows        30 of 30, 20 of 20
+tile       seed 1  0 in 36 of 50 windows        29 of 30, 20 of 20
+tile       seed 2  0 in 36 of 50 windows        30 of 30, 20 of 20
+tile       seeds   0 in 36 of 50 windows each   not run
+           3 to 6
+top        make    0 in 102 of 506 windows      30 of 30, 19 of 20
+top        seed 1  0 in 102 of 506 windows      28 of 30, 16 of 20
+top        seed 2  0 in 102 of 506 windows      29 of 30, 17 of 20
+========== ======= ============================ ===============================
+
+The tile's windows form a grid of 5 columns and 10 rows. Read from the
+clipped GDS of each draw, the make draw and seeds 1 and 2 together ran 48
+of the 50, and all seven draws 49. The window at x 24.6 to 32.7 um and y 0
+to 9.2 um, at the tile's south edge, was in none of them. The top's clips
+hold whole tile and SRAM instances, so their extents do not name a window,
+and the union of the top's draws was not counted.
+
+Every draw passed its bars. The survivors were these.
+
+======== ======= =========================================================
+Level    Draw    Survivor
+======== ======= =========================================================
+tile     seed 1  ``rtl/dfm_bcd_from_8421.sv:14``, a bit of the quintuple
+                 multiple's digit 34 stuck at 0
+top      make    ``rtl/dfm_feeder.sv:60``, the F3 gate's force term stuck
+                 at 1
+top      seed 1  ``rtl/dfm_tail_round.sv:76``, a bit of an incremented
+                 digit stuck at 0; ``rtl/dfm_feeder_triple_finish.sv:31``,
+                 a propagate term of the 3X carry network inverted; four
+                 in the tiles' gate enables and ``gate_force`` copies
+                 (``rtl/dfm_tile.sv`` lines 73, 89 and 90)
+top      seed 2  ``rtl/dfm_tile.sv:65``, tile 3's ``reset_out`` stuck at
+                 0; ``rtl/dfm_tile.sv`` lines 72 and 73 (``gate_force``
+                 copies); ``rtl/dfm_tail.sv:72``, the T1 gate's enable
+                 stuck at 1
+======== ======= =========================================================
+
+The survivors in gate enables and ``gate_force`` copies open a clock gate
+on idle cycles, which changes no port of ``dfm``. The tile's gate bench
+judges the tile's gates but runs in the tile's sign-off only. The tail's
+rounding bit, the 3X propagate term, the quintuple digit and tile 3's reset
+chain are not yet answered by a test, and no analysis of whether each can
+reach a port was made.
+
+7. Not Done
 ===========
 
 The trials of sections 2, 4 and 5 ran outside make, at the thread counts

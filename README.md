@@ -52,7 +52,7 @@ of commit f598e74. Both levels are signed off (SIGNOFF PASS).
 | Flat timing | setup and hold on every tile-to-tile path at SS and FF | every hop met: setup +98.7 ps at SS, hold +43.6 ps at FF at the worst | `make check-flat-*` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 20 of 20 (with its gate bench); top 30 of 30, 19 of 20 | sign-off `mutants` |
-| DRC, LVS | clean | 0 violations in the windows that the deck ran (tile 36 of 50, top 102 of 506); further draws in `runs/clean_rebuild.rst`; LVS clean at both | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | 0 violations in the windows that the deck ran (tile 36 of 50, top 102 of 506), and 0 in six more draws at the tile (49 of its 50 windows in all) and two at the top; LVS clean at both | sign-off `drc`, `lvs`; `--seed` draws |
 | Power | (for information) | tile 11.28 mW, top 176.8 mW with its tiles and SRAMs, workload at TT | sign-off `power` |
 
 ## Status
@@ -61,7 +61,8 @@ Both levels are signed off in the one run above: tile SIGNOFF PASS with 27
 checks passed (`runs/excerpts/dfm_tile_signoff_clean_rebuild.txt`), top
 SIGNOFF PASS with 29 (`runs/excerpts/dfm_signoff_clean_rebuild.txt`), and
 `signoff/pending` holds no row. Every own check passed and failed on its
-bad input.
+bad input. CI (`.ci/run`, which calls `make ci`) passed in a fresh clone
+with an empty HOME at commit c8f58e1, in 13 minutes.
 
 Closed:
 
@@ -95,9 +96,15 @@ Open:
   no port of `dfm` reads. The feeder's gate bench (`tb/run.sh
   feeder_gates`) fails on it, but sign-off's extra benches must have the
   top's own top module.
-* Further draws at the tile (`--seed`) found one more survivor, a bit of the
-  quintuple multiple's top digit (`rtl/dfm_bcd_from_8421.sv:14` in digit
-  34), not yet answered by a test (`runs/clean_rebuild.rst`).
+* Further draws of sign-off's mutants (`--seed`, `runs/clean_rebuild.rst`
+  section 6) passed their bars but left survivors that no test answers yet:
+  a bit of the quintuple multiple's digit 34 in the tile
+  (`rtl/dfm_bcd_from_8421.sv:14`), a bit of an incremented digit in the
+  tail's rounding (`rtl/dfm_tail_round.sv:76`), a propagate term of the 3X
+  carry network (`rtl/dfm_feeder_triple_finish.sv:31`), tile 3's
+  `reset_out` (`rtl/dfm_tile.sv:65`), and six that open a clock gate on
+  idle cycles. Their DRC found no violation in any draw; one tile window
+  was in none of seven draws.
 
 ## Departures from the requirements
 
