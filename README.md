@@ -18,9 +18,11 @@ the runs that decided something in `runs/`.
 
 ## Targets and results
 
-Every figure below comes from one run: `make signoff` from a fresh clone of
-commit 5b45510 with an empty build folder, at 8 threads, end to end without
-a restart (22:27 to 00:54, `runs/clean_rebuild.rst`). It built both levels
+Every figure below comes from one run, except the reference model's (from
+`make ci`) and the further DRC draws (`--seed`, on the same layouts):
+`make signoff` from a fresh clone of commit 5b45510 with an empty build
+folder, at 8 threads, end to end without a restart (22:27 to 00:54,
+`runs/clean_rebuild.rst`). It built both levels
 to GDS, ran both scan flushes, the sign-off of each level with `--record`
 (figures in `runs/signoff.csv`), the hand-off, the own checks
 (`make checks`) and their bad inputs (`make test-checks`). The RTL is that
