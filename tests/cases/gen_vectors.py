@@ -303,6 +303,44 @@ def special_cases():
             every(finite(rng.randrange(2), ex, x), finite(rng.randrange(2), ey, y),
                   (rng.randrange(5), rng.randrange(5)))
 
+    # round-up carrying through nines into each kept digit
+    # The product is a small factor times a 34-digit cofactor, so the kept
+    # coefficient is chosen freely and the round digit is 6 to 9.
+    for position in range(PRECISION):
+        for digit in range(1 if position == PRECISION - 1 else 0, 9):
+            factors = []
+            while not factors:
+                top = digits_of(PRECISION - 1 - position, rng) if position < PRECISION - 1 else 0
+                kept = (top * 10 + digit) * 10 ** position + 10 ** position - 1
+                product = kept * 10 + rng.randrange(6, 10)
+                factors = [factor for factor in range(11, 1000) if product % factor == 0]
+            x = rng.choice(factors)
+            rm = rng.choice((model.RM_TIES_EVEN, model.RM_POSITIVE, model.RM_NEGATIVE,
+                             model.RM_TIES_AWAY))
+            sign = int(rm == model.RM_NEGATIVE)
+            cases.append((finite(0, rng.randrange(-40, 10), x),
+                          finite(sign, rng.randrange(-40, 10), product // x), rm))
+
+    # long carry runs in the 3X adder
+    # Digit 3 above a digit below 5, and 6 above one of 5 or more, sum to 9 in
+    # X + 2X and propagate; 4 and 7 generate.
+    triples = [repeat("3", 32) * 100 + 44, repeat("3", 16) * 10 ** 18 + 44,
+               repeat("6", 32) * 100 + 77, repeat("6", 16) * 10 ** 18 + 77]
+    for run in (7, 8, 9, 15, 16, 17, 24, 31, 32, 33):
+        for low in sorted({0, 1, PRECISION - 1 - run}):
+            if run + 1 + low > PRECISION:
+                continue
+            for propagate, generate in (("3", 4), ("6", 7)):
+                triples.append((repeat(propagate, run) * 10 + generate) * 10 ** low)
+                high = PRECISION - run - 1 - low
+                if high > 0:
+                    triples.append(digits_of(high, rng, "0125") * 10 ** (run + 1 + low)
+                                   + (repeat(propagate, run) * 10 + generate) * 10 ** low)
+    for x in triples:
+        for y in (3, 7, repeat("37")):
+            cases.append((finite(rng.randrange(2), rng.randrange(-40, 5), x),
+                          finite(rng.randrange(2), rng.randrange(-40, 5), y), rng.randrange(5)))
+
     return cases
 
 
