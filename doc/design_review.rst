@@ -292,8 +292,11 @@ covers it. Bench runs are named by their argument ``+test=NAME``.
      - DRC sample. Sign-off's DRC and mutants each rest on one draw.
      - medium
      - Two further draws of ``drc`` and ``mutants`` at each level on the
-       layouts of the clean rebuild (``--seed``).
-     - ``runs/clean_rebuild.rst``, with the windows that each draw ran.
+       layouts of the clean rebuild (``--seed``), and four more of the
+       tile's ``drc``. Two survivors that only rare operands reach (the
+       tail's increment bit, a 3X propagate term) get special vectors.
+     - ``runs/clean_rebuild.rst`` section 6, with the windows that each
+       draw ran. ``+test=special``.
    * - R24
      - Clock-gate mutants. The tile's ``u_gate_first`` test enable
        inverted, the tile's ``enable_second`` force term stuck at 1 and the

@@ -257,10 +257,41 @@ top      seed 2  ``rtl/dfm_tile.sv:65``, tile 3's ``reset_out`` stuck at
 
 The survivors in gate enables and ``gate_force`` copies open a clock gate
 on idle cycles, which changes no port of ``dfm``. The tile's gate bench
-judges the tile's gates but runs in the tile's sign-off only. The tail's
-rounding bit, the 3X propagate term, the quintuple digit and tile 3's reset
-chain are not yet answered by a test, and no analysis of whether each can
-reach a port was made.
+judges the tile's gates but runs in the tile's sign-off only.
+
+Two survivors of the top's seed 1 reach the ports only through rare
+operands. The tail's increment bit changes a result only when a round-up
+carries through ten nines into a digit of 3 to 6, and the 3X propagate
+term only the carry into digit 34 of 3X, after a run of 16 or 32
+propagating digits over a generating one. The special vectors now hold 305
+round-ups carrying through runs of nines at every kept digit and 276
+multiplicands with long carry runs in the 3X adder
+(``tests/cases/gen_vectors.py``), and the bench of that draw, run again
+with the new vectors, failed on each mutant (vectors 2759 and 2971) and
+passed without one. Of the other two, reading the RTL gave no path to a
+port, which is an argument and not a proof. Tile 3's ``reset_out`` stuck
+at 0 leaves tiles 4 to 7 and the tail unreset, but the reset travels with
+the data at two edges per tile, the result buffer drops every write while
+its own reset lasts (33 edges, longer than the 27-edge pipeline), and the
+east end sends only zeros to the west in that time. The quintuple digit's
+bit is set only when digit 34 of the multiplicand is odd, and the feeder
+ties that digit to 0.
+
+Sign-off's ``bench``, ``coverage``, ``gatesim`` and ``mutants`` ran again
+at commit 9fe2fa5, which adds these vectors, on the layouts of the
+rebuild, with the top's ``rebuilt`` check beside them, and the top's
+``mutants`` once more with seed 1. Every check passed.
+
+========== ======== ================= =================== ====================
+Level      Draw     Bench, gatesim    Coverage            Mutants
+========== ======== ================= =================== ====================
+tile       make     11 and 16 items   100%, 100%          30 of 30, 20 of 20
+top        make     12 and 16 items   100%, 100%          30 of 30, 19 of 20
+top        seed 1   not run           not run             30 of 30, 16 of 20
+========== ======== ================= =================== ====================
+
+Seed 1 of the top now leaves only the four survivors in the tiles' gate
+enables and ``gate_force`` copies.
 
 7. Not Done
 ===========

@@ -63,8 +63,11 @@ Both levels are signed off in the one run above: tile SIGNOFF PASS with 27
 checks passed (`runs/excerpts/dfm_tile_signoff_clean_rebuild.txt`), top
 SIGNOFF PASS with 29 (`runs/excerpts/dfm_signoff_clean_rebuild.txt`), and
 `signoff/pending` holds no row. Every own check passed and failed on its
-bad input. CI (`.ci/run`, which calls `make ci`) passed in a fresh clone
-with an empty HOME at commit c8f58e1, in 13 minutes.
+bad input. The special vectors grew after the run (commit 9fe2fa5), and
+sign-off's `bench`, `coverage`, `gatesim`, `mutants` and `rebuilt` ran
+again on the same layouts and passed, with the figures in the table.
+CI (`.ci/run`, which calls `make ci`) passed in a fresh clone with an empty
+HOME at commit 9fe2fa5, in 13 minutes.
 
 Closed:
 
@@ -99,14 +102,14 @@ Open:
   feeder_gates`) fails on it, but sign-off's extra benches must have the
   top's own top module.
 * Further draws of sign-off's mutants (`--seed`, `runs/clean_rebuild.rst`
-  section 6) passed their bars but left survivors that no test answers yet:
-  a bit of the quintuple multiple's digit 34 in the tile
-  (`rtl/dfm_bcd_from_8421.sv:14`), a bit of an incremented digit in the
-  tail's rounding (`rtl/dfm_tail_round.sv:76`), a propagate term of the 3X
-  carry network (`rtl/dfm_feeder_triple_finish.sv:31`), tile 3's
-  `reset_out` (`rtl/dfm_tile.sv:65`), and six that open a clock gate on
-  idle cycles. Their DRC found no violation in any draw; one tile window
-  was in none of seven draws.
+  section 6) passed their bars. Two survivors that rare operands reach
+  (the tail's increment bit, a 3X propagate term) are now caught by new
+  special vectors. Two are argued, from the RTL and not proved, to reach
+  no port: a bit of the quintuple multiple's digit 34, which the feeder
+  ties to 0 (`rtl/dfm_bcd_from_8421.sv:14`), and tile 3's `reset_out`
+  stuck at 0 (`rtl/dfm_tile.sv:65`). Eight more open a clock gate on idle
+  cycles. The DRC of every draw found no violation; one tile window was in
+  none of seven draws.
 
 ## Departures from the requirements
 
