@@ -2,7 +2,7 @@
 # checks.mk : the project's own checks beside sign-off
 # =============================================================================
 
-CLOCK_CHECKS := $(foreach corner,SS FF,check-clock-$(corner))
+CLOCK_CHECKS := $(foreach corner,SS TT FF,check-clock-$(corner))
 FLAT_CHECKS  := $(foreach mode,func shift,$(foreach corner,SS FF,check-flat-$(mode)-$(corner)))
 CHECK_NAMES  := check-reset-x check-cells-tile check-cells-top check-array $(CLOCK_CHECKS) $(FLAT_CHECKS)
 

@@ -77,6 +77,29 @@ if {$tile_source eq "liberty"} {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Transition at each clock pin's first cells
+# -----------------------------------------------------------------------------
+# With the pins driven as the constraints assume, these are the transitions
+# that the macro's trees start from, given for the integrator.
+foreach port {clk ring_clk} {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet $port] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    puts "FAIL  input                     no load on the net of port $port"
+    exit 1
+  }
+  foreach pin $loads {
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+      puts "FAIL  input                     no transition at [get_full_name $pin]"
+      exit 1
+    }
+    puts [format "INFO  transition_%-14s %.1f ps rise, %.1f ps fall at %s (%s)" $port $rise $fall \
+      [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name]]
+  }
+}
+
 set all {}
 dict for {owner arrivals} $sinks {
   if {[llength $arrivals] == 0} {
