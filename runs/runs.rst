@@ -35,6 +35,8 @@ Run                       Level    Commit    Stage         WNS (ps)  TNS (ps)  H
 ``top_fanout_eco``        top      9ca9550   routed, ECO   +15.7     0.0       +9.6      0          0       0            3,412.6     24,107
 ``tile_clean_rebuild``    tile     5b45510   routed, ECO   +1.4      0.0       +2.8      0          0       0 (36/50)    2,391.4     17,391
 ``top_clean_rebuild``     top      5b45510   routed, ECO   +11.6     0.0       +3.7      0          0       0 (102/506)  3,340.3     23,178
+``tile_release``          tile     e688d39   routed, ECO   +1.4      0.0       +2.8      0          0       0 (36/50)    2,391.4     17,391
+``top_release``           top      e688d39   routed, ECO   +11.6     0.0       +3.7      0          0       0 (102/506)  3,340.3     23,178
 ========================= ======== ========= ============= ========= ========= ========= ========== ======= ============ =========== =======
 
 Area and cells count standard cells without taps, fill or macros. The
@@ -57,7 +59,11 @@ from an empty build folder, ``top_port_eco`` its top with the ECO of
 SIGNOFF PASS, also with sign-off's figures; ``hold.rst`` describes them and the
 cause of the earlier hold miss at the top. ``tile_clean_rebuild`` and
 ``top_clean_rebuild`` are the ``make signoff`` run from a clean clone at
-5b45510 (``clean_rebuild.rst``), both SIGNOFF PASS, with sign-off's figures.
+5b45510 (``clean_rebuild.rst``), both SIGNOFF PASS, with sign-off's figures. ``tile_release`` and
+``top_release`` are the release run of release 1.0, ``make signoff`` from
+a clean clone at e688d39, and the ``--release`` runs of both levels on its
+build (``release.rst``), all SIGNOFF PASS; they reproduced the clean
+rebuild's figures exactly.
 
 Markers counts the router's violations after the last detailed routing of
 the run (``route_drc_markers``, or ``eco_route_drc_markers`` after an ECO),
@@ -83,6 +89,9 @@ does not show that the rest of the layout is clean.
 * ``clean_rebuild.rst``: router markers, the typical corner, fanout at the
   top, hops off their track, and both levels signed off in one
   ``make signoff`` run from a clean clone.
+* ``release.rst``: the release run of release 1.0 at e688d39, its
+  verdicts with ``--release``, its reproduction of the clean rebuild, and
+  the hand-off's manifest.
 
 The pictures ``dfm_tile_place.png`` and ``dfm_place.png`` show the placed
 levels, ``dfm_tile_route.png`` and ``dfm_route.png`` the routed ones of the

@@ -16,19 +16,39 @@ The specification is in `doc/spec.rst`, the port and register behaviour in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and
 the runs that decided something in `runs/`.
 
-## Targets and results
+## Release 1.0
 
-Every figure below comes from one run, except the reference model's (from
-`make ci`) and the further DRC draws (`--seed`, on the same layouts):
-`make signoff` from a fresh clone of commit 5b45510 with an empty build
-folder, at 8 threads, end to end without a restart (22:27 to 00:54,
-`runs/clean_rebuild.rst`). It built both levels
-to GDS, ran both scan flushes, the sign-off of each level with `--record`
-(figures in `runs/signoff.csv`), the hand-off, the own checks
-(`make checks`) and their bad inputs (`make test-checks`). The RTL is that
-of commit f598e74. Both levels are signed off (SIGNOFF PASS).
+Release 1.0 is commit e688d39, tagged `v1.0`. Its release run was
+`make signoff` from a fresh clone of that commit with an empty build folder,
+at 8 threads (the tile's sign-off beside the top's build at 4), from 02:48
+to 05:29 without a restart (2 h 41 min), followed by
+`signoff run signoff/dfm_tile.toml --release` (14 min, 4 threads) and
+`signoff run signoff/dfm.toml --release` (20 min, 8 threads, beside the tile's)
+on its build. Every figure in this section comes from that run
+(`runs/release.rst`), except the reference model's (from `make ci`) and the
+further DRC draws (`--seed`, on the layouts of run 5b45510, which the
+release run reproduced: see below).
 
-| Target | Specification | Measured | Run |
+* Tile: SIGNOFF PASS with 27 checks in the run, and SIGNOFF PASS with 28 at
+  `--release`, whose `record` check found its 16 figures within 2% of
+  `runs/signoff.csv`.
+* Top: SIGNOFF PASS with 30 checks in the run, `rebuilt` among them (the
+  six committed views in `views/` equal the rebuilt ones), and
+  SIGNOFF PASS with 31 at `--release`, `record` among them.
+* Every own check of `make checks` passed and `make test-checks` saw each
+  fail on its bad input; both scan flushes passed and failed on their
+  broken chains; `make test-handoff` passed.
+* The release run reproduced run 5b45510 (`runs/clean_rebuild.rst`): every
+  stage's figures, sign-off's figures and `runs/signoff.csv` are equal, and
+  of the hand-off's 48 files only the two GDS and two SPEF files and the
+  hand-off's session logs differ, by their dates and paths; the GDS files
+  hold the same cells and shapes.
+* CI (`.ci/run` with an empty HOME, calling `make ci`) passed in a fresh
+  clone of e688d39 in 11 min 42 s.
+
+### Targets and results
+
+| Target | Specification | Measured | Check |
 |---|---|---|---|
 | Function | bit-exact to `model/dfm_model.py` | every bench run passes at both levels | sign-off `bench` |
 | Reference model | agrees with IEEE 754-2008 Decimal128 | 238,728 cases, 0 mismatches | `python3 model/check_model.py` |
@@ -37,8 +57,8 @@ of commit f598e74. Both levels are signed off (SIGNOFF PASS).
 | Setup at SS, 5% OCV | no negative slack | tile +1.4 ps; top +11.6 ps | sign-off `slack` |
 | Hold at SS, TT and FF | met | tile +2.8 ps FF, +9.2 ps TT, +20.0 ps SS; top +3.7 ps FF, +9.9 ps TT, +18.8 ps SS | sign-off `slack` |
 | Port budgets | 425 ps in, 470 ps out, 2.0 ns ring | met at every corner and mode; port-register skew 20.4 ps | top sign-off |
-| Clock insertion | at most 595 ps | 476.4 ps at SS, 303.8 ps at FF, over 20,917 flops | `make check-clock-SS`, `check-clock-FF` |
-| Clock skew | 100 ps across the hierarchy, 20 ps between tiles at FF | 58.3 ps at SS, 32.5 ps at FF; neighbouring tiles 6.2 ps at FF | as above |
+| Clock insertion | at most 595 ps | 476.4 ps at SS, 365.2 ps at TT, 303.8 ps at FF, over 20,917 flops | `make check-clock-SS`, `-TT`, `-FF` |
+| Clock skew | 100 ps across the hierarchy, 20 ps between tiles at FF | 58.3 ps at SS, 40.9 ps at TT, 32.5 ps at FF; neighbouring tiles 6.2 ps at FF | as above |
 | Clock slew | 60 ps at TT | tile 21.4 ps; top 56.5 ps | sign-off `clocks` |
 | Signal slew | the kit's 0.32 ns | tile worst 0.266 ns, top worst 0.2805 ns, at SS | sign-off `electrical` |
 | SLVT share | at most 25% per level | tile 2.0%, top 1.2% | `make check-cells-tile`, `check-cells-top` |
@@ -53,23 +73,11 @@ of commit f598e74. Both levels are signed off (SIGNOFF PASS).
 | Array checks | straight hops, no signal over a tile | 0 of 6,524 hops with pin offsets or off their track, every hop routed by the router; 0 wires over a tile | `make check-array` |
 | Flat timing | setup and hold on every tile-to-tile path at SS and FF | every hop met: setup +98.7 ps at SS, hold +43.6 ps at FF at the worst | `make check-flat-*` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 20 of 20 (with its gate bench); top 30 of 30, 19 of 20 | sign-off `mutants` |
-| DRC, LVS | clean | 0 violations in the windows that the deck ran (tile 36 of 50, top 102 of 506), and 0 in six more draws at the tile (49 of its 50 windows in all) and two at the top; LVS clean at both | sign-off `drc`, `lvs`; `--seed` draws |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 20 of 20 in the run (with its gate bench), 29 of 30, 19 of 20 at `--release` (without it); top 30 of 30, 19 of 20 | sign-off `mutants` |
+| DRC, LVS | clean | 0 violations in the windows that the deck ran (tile 36 of 50, top 102 of 506); on the layouts of run 5b45510, 0 in six more draws at the tile (49 of its 50 windows in all) and two at the top; LVS clean at both | sign-off `drc`, `lvs`; `--seed` draws |
 | Power | (for information) | tile 11.28 mW, top 176.8 mW with its tiles and SRAMs, workload at TT | sign-off `power` |
 
-## Status
-
-Both levels are signed off in the one run above: tile SIGNOFF PASS with 27
-checks passed (`runs/excerpts/dfm_tile_signoff_clean_rebuild.txt`), top
-SIGNOFF PASS with 29 (`runs/excerpts/dfm_signoff_clean_rebuild.txt`), and
-`signoff/pending` holds no row. Every own check passed and failed on its
-bad input. The special vectors grew after the run (commit 9fe2fa5), and
-sign-off's `bench`, `coverage`, `gatesim`, `mutants` and `rebuilt` ran
-again on the same layouts and passed, with the figures in the table.
-CI (`.ci/run`, which calls `make ci`) passed in a fresh clone with an empty
-HOME at commit 9fe2fa5, in 13 minutes.
-
-Closed:
+### Closed
 
 * Specification, interface, review table (R1 to R29), reference model and
   digit-level array model.
@@ -80,38 +88,38 @@ Closed:
 * Flow of both levels from synthesis to GDS with scan, clock trees,
   routing and a timing ECO on the routed database, every step a `make`
   stage at 8 threads. The router leaves no violation, and a stage fails on
-  any. The repair stages load SS, TT and FF.
-* Closure in one clean rebuild: both levels signed off, both outline goals
-  and the throughput goal met, zero router violations, every own check
-  passing (`runs/clean_rebuild.rst`).
-* Hand-off views of both levels in `build/handoff` with a manifest, and the
-  top's text views committed in `views/`, which sign-off's check `rebuilt`
-  compares with the rebuilt ones. Integration notes in
-  `doc/integration.rst`.
+  any. The repair stages load SS, TT and FF; each timing view is written in
+  a session with one corner loaded.
+* Closure: both levels signed off, both outline goals and the throughput
+  goal met, zero router violations, every own check passing, in run
+  5b45510 and again in the release run.
+* Hand-off: `make handoff` builds GDS, LEF, Liberty at SS, TT and FF,
+  netlists with and without scan, SPEF, plain SDC for each mode, pin tables
+  and timing reports by interface for both levels, with a manifest
+  (`build/handoff/MANIFEST`); the top's text views are committed in
+  `views/` and sign-off's `rebuilt` check holds them equal to the rebuilt
+  ones. Integration notes in `doc/integration.rst`.
+* Release 1.0: the release run above, both `--release` runs passed.
 
-Open:
+### Open
 
-* Release 1.0: the release run (`make signoff` from a clean clone at the
-  release commit, then `signoff run ... --release` at both levels) has not
-  run. The committed views and `runs/signoff.csv` come from the run at
-  5b45510, whose sign-off listed no view for `rebuilt`; that check was run
-  alone afterwards.
-* The top's draw leaves one mutant alive: the feeder's `u_gate_f3` force
+* The top's mutant draw leaves one survivor: the feeder's `u_gate_f3` force
   term stuck at 1 (`rtl/dfm_feeder.sv:60`). It changes only registers that
   no port of `dfm` reads. The feeder's gate bench (`tb/run.sh
   feeder_gates`) fails on it, but sign-off's extra benches must have the
   top's own top module.
+* At `--release`, sign-off leaves the tile's gate bench out, and the tile
+  keeps two survivors, both of which only open a clock gate: the first
+  gate's test enable inverted (`rtl/dfm_clock_gate.sv:12`) and the second
+  gate's force term stuck at 1 (`rtl/dfm_tile.sv:90`). The bars are met.
 * Further draws of sign-off's mutants (`--seed`, `runs/clean_rebuild.rst`
-  section 6) passed their bars. Two survivors that rare operands reach
-  (the tail's increment bit, a 3X propagate term) are now caught by new
-  special vectors. Two are argued, from the RTL and not proved, to reach
-  no port: a bit of the quintuple multiple's digit 34, which the feeder
-  ties to 0 (`rtl/dfm_bcd_from_8421.sv:14`), and tile 3's `reset_out`
-  stuck at 0 (`rtl/dfm_tile.sv:65`). Eight more open a clock gate on idle
-  cycles. The DRC of every draw found no violation; one tile window was in
-  none of seven draws.
+  section 6) passed their bars. Two survivors are argued, from the RTL and
+  not proved, to reach no port: a bit of the quintuple multiple's digit 34,
+  which the feeder ties to 0 (`rtl/dfm_bcd_from_8421.sv:14`), and tile 3's
+  `reset_out` stuck at 0 (`rtl/dfm_tile.sv:65`). Eight more open a clock
+  gate on idle cycles.
 
-## Departures from the requirements
+### Departures from the requirements
 
 The requirements name injection rounding for the tail. The tail adds first
 and rounds afterwards, detecting the round-up and incrementing the kept
@@ -119,15 +127,15 @@ digits, because the retired digits already arrive in plain BCD and the
 window is then cut from plain digits. Function, latency and stage count are
 unchanged (`doc/spec.rst` section 1.3, review rows R17 and R28).
 
-## Known weaknesses
+### Known weaknesses
 
 * The kit's SRAM views give no polarity for `ren_in` and `wen_in`; both are
   taken as active high. The result port's third slot relies on the SRAM
   holding its read data while `ren_in` is low, which the kit's Liberty does
-  not state.
+  not state (`doc/integration.rst` section 10).
 * The detailed router can stop in an ECO with DRT-1231 on a pin whose
   access its own pin access step had found; the stage then routes again in
-  a new session. A second call in the same session had left markers.
+  a new session. Neither the release run nor run 5b45510 met it.
 * Sign-off's DRC judges a draw of windows; one window of the tile (x 24.6
   to 32.7 um, y 0 to 9.2 um) was in none of seven draws.
 * The setup slack of the tile is +1.4 ps at SS. The tile's ECO repairs
