@@ -201,7 +201,21 @@ bytes, SHA-256 and path under ``build/handoff``:
      406356  143cbd4e471b3e69859c4700def0cf7178b860d17999bfd9f37f7ffe89c26c56  views/dfm_ss.lib
      405825  948208066edcbb085d07f64e340db0f6fd9ac0cc03a960a022affe3d4de00c02  views/dfm_tt.lib
 
-6. CI
+6. Further DRC Draws of the Tile
+================================
+
+Sign-off's ``drc`` alone ran on the release run's tile with four more
+draws (``signoff run signoff/dfm_tile.toml --only drc --seed N``, N = 7 to
+10, 2 threads each, about 12 min each). Each ran on 36 of the 50 windows
+and found no violation. Read from the clipped GDS of each draw (the extent
+of its M3 shapes across and of its M2 shapes up the tile), the run's draw
+and these four covered 49 of the 50 windows. The window in the fourth of
+five columns and the lowest of ten rows (x 24.6 to 32.7 um, y 0 to 9.2 um)
+was again in none of them, and so in none of the eleven draws on the two
+equal layouts (``clean_rebuild.rst`` section 6). No DRC of that window has
+run.
+
+7. CI
 =====
 
 ``.ci/run``, with an empty HOME and calling ``make ci``, passed in a fresh

@@ -26,8 +26,8 @@ to 05:29 without a restart (2 h 41 min), followed by
 `signoff run signoff/dfm.toml --release` (20 min, 8 threads, beside the tile's)
 on its build. Every figure in this section comes from that run
 (`runs/release.rst`), except the reference model's (from `make ci`) and the
-further DRC draws (`--seed`, on the layouts of run 5b45510, which the
-release run reproduced: see below).
+further DRC draws (`--seed`, some on the layouts of run 5b45510, which
+the release run reproduced: see below).
 
 * Tile: SIGNOFF PASS with 27 checks in the run, and SIGNOFF PASS with 28 at
   `--release`, whose `record` check found its 16 figures within 2% of
@@ -74,7 +74,7 @@ release run reproduced: see below).
 | Flat timing | setup and hold on every tile-to-tile path at SS and FF | every hop met: setup +98.7 ps at SS, hold +43.6 ps at FF at the worst | `make check-flat-*` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 20 of 20 in the run (with its gate bench), 29 of 30, 19 of 20 at `--release` (without it); top 30 of 30, 19 of 20 | sign-off `mutants` |
-| DRC, LVS | clean | 0 violations in the windows that the deck ran (tile 36 of 50, top 102 of 506); on the layouts of run 5b45510, 0 in six more draws at the tile (49 of its 50 windows in all) and two at the top; LVS clean at both | sign-off `drc`, `lvs`; `--seed` draws |
+| DRC, LVS | clean | 0 violations in the windows that the deck ran (tile 36 of 50, top 102 of 506); 0 in ten more draws at the tile (seeds 1 to 6 on run 5b45510's layout, 7 to 10 on the release run's; 49 of its 50 windows in all) and two at the top (5b45510); LVS clean at both | sign-off `drc`, `lvs`; `--seed` draws |
 | Power | (for information) | tile 11.28 mW, top 176.8 mW with its tiles and SRAMs, workload at TT | sign-off `power` |
 
 ### Closed
@@ -137,7 +137,9 @@ unchanged (`doc/spec.rst` section 1.3, review rows R17 and R28).
   access its own pin access step had found; the stage then routes again in
   a new session. Neither the release run nor run 5b45510 met it.
 * Sign-off's DRC judges a draw of windows; one window of the tile (x 24.6
-  to 32.7 um, y 0 to 9.2 um) was in none of seven draws.
+  to 32.7 um, y 0 to 9.2 um) was in none of eleven draws (the run's, seeds
+  1 to 6 on run 5b45510's layout, seeds 7 to 10 on the release run's), so
+  the draw seems never to include it, and no DRC of that window has run.
 * The setup slack of the tile is +1.4 ps at SS. The tile's ECO repairs
   setup with no margin, since a margin made it resize loads of long nets
   on optimistic estimates.
