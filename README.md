@@ -106,8 +106,9 @@ the release run reproduced: see below).
 * The top's mutant draw leaves one survivor: the feeder's `u_gate_f3` force
   term stuck at 1 (`rtl/dfm_feeder.sv:60`). It changes only registers that
   no port of `dfm` reads. The feeder's gate bench (`tb/run.sh
-  feeder_gates`) fails on it, but sign-off's extra benches must have the
-  top's own top module.
+  feeder_gates`) fails on it, but sign-off's extra benches must test the
+  top as a whole and may not reach inside it, so no bench that sign-off
+  runs can see the change, and sign-off did not replace it as proved.
 * At `--release`, sign-off leaves the tile's gate bench out, and the tile
   keeps two survivors, both of which only open a clock gate: the first
   gate's test enable inverted (`rtl/dfm_clock_gate.sv:12`) and the second
