@@ -58,8 +58,10 @@ scan flushes                 passed at both levels, and each failed on its
 ============================ ====================================================
 
 Not applicable, as sign-off gave the reasons: no configuration freezes
-anything, the kit has no antenna rules, the tile holds no macro and is
-the lowest level, and no ``[[fault]]`` is listed. The sign-off runs with
+anything, the kit has no antenna rules, the tile holds no macro and no
+hardened block and lists no ``[[rebuilt]]`` view, no ``[[fault]]`` is
+listed, and a run with ``--record`` writes the figures instead of
+comparing them. The sign-off runs with
 ``--record`` wrote ``runs/signoff.csv`` and left it equal to the committed
 file, so the ``record`` checks of the ``--release`` runs compared the
 committed figures.
