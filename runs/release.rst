@@ -221,4 +221,5 @@ run.
 =====
 
 ``.ci/run``, with an empty HOME and calling ``make ci``, passed in a fresh
-clone of e688d39 in 702 s.
+clone of e688d39 in 702 s, and in a fresh clone of 12a869e, which adds
+these records, in 809 s.
