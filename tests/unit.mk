@@ -2,10 +2,10 @@
 # unit.mk : short runs of the unit benches and their bad inputs
 # =============================================================================
 
-UNIT_NAMES := unit-tail unit-array unit-buffers unit-ring unit-sram
+UNIT_NAMES := unit-tail unit-array unit-buffers unit-ring unit-sram unit-sram-volatile
 UNIT_TESTS := $(addprefix test-,$(UNIT_NAMES))
 
-.PHONY: unit test-unit $(UNIT_NAMES) $(UNIT_TESTS)
+.PHONY: unit test-unit $(UNIT_NAMES) $(UNIT_TESTS) test-sram-volatile
 
 # Each bench runs at the package's PP_PER_TILE, with a fixed seed and a time
 # limit. A bench that cannot build, crashes or runs out of time fails.
@@ -56,6 +56,21 @@ unit-buffers unit-ring unit-sram: unit-%:
 	mkdir -p $(UNIT)
 	SHORT=1 BUILD=$(UNIT)/control $(call run,$(control_bench) $(bench_$*),$(UNIT)/$*.log)
 	grep '^PASS: ' $(UNIT)/$*.log
+
+# -----------------------------------------------------------------------------
+# SRAM model with read data lost after the read-data cycle
+# -----------------------------------------------------------------------------
+# The option is a define in its own file, listed ahead of the model. Icarus
+# runs the bench, so that the lost data is seen as X.
+SRAM_VOLATILE := tb/models/fakeregfile_128x64_volatile.sv tb/models/fakeregfile_128x64.sv
+volatile_bench = iverilog -g2012 -o $(1).vvp $(2) tests/control/fakeregfile_128x64_volatile_tb.sv \
+                 && $(UNIT_LIMIT) vvp -n $(1).vvp > $(1).log 2>&1
+
+unit-sram-volatile:
+	mkdir -p $(UNIT)
+	$(call volatile_bench,$(UNIT)/sram_volatile,$(SRAM_VOLATILE))
+	! grep -q 'BENCH FAIL' $(UNIT)/sram_volatile.log
+	tail -n 2 $(UNIT)/sram_volatile.log | grep '^BENCH PASS'
 
 # -----------------------------------------------------------------------------
 # Bad inputs: each bench must fail on its own
@@ -112,3 +127,30 @@ test-unit-sram:
 	  > $(UNIT_BAD)/sram.log 2>&1
 	grep '^FAIL: $(bench_sram)' $(UNIT_BAD)/sram.log
 	grep '^ERROR read and write of one address at one edge' $(UNIT_BAD)/sram/$(bench_sram).log
+
+# The default model holds its read data
+test-unit-sram-volatile:
+	mkdir -p $(UNIT_BAD)
+	$(call volatile_bench,$(UNIT_BAD)/sram_volatile,tb/models/fakeregfile_128x64.sv)
+	grep '^BENCH FAIL' $(UNIT_BAD)/sram_volatile.log
+	grep '^ERROR first cycle without a read: read 0123456789abcdef' $(UNIT_BAD)/sram_volatile.log
+
+# -----------------------------------------------------------------------------
+# Release 1.0's result buffer on the volatile SRAM model
+# -----------------------------------------------------------------------------
+# The port and skid registers are full and the third result waits on the
+# SRAM outputs, which the volatile model has inverted by then. tb/run.sh
+# puts every file of RTL after the package and ahead of the model, so the
+# define file goes in with a copy of the RTL. The same test passes with the
+# default model in sign-off's bench check (run test=backpressure). The build
+# takes 3 to 9 minutes on 4 threads, so this target is not part of test-unit.
+RELEASE_RTL   ?= rtl
+VOLATILE_TOP  := $(UNIT)/sram-volatile
+
+test-sram-volatile:
+	rm -rf $(VOLATILE_TOP)/rtl && mkdir -p $(VOLATILE_TOP)/rtl
+	cp -p $(RELEASE_RTL)/*.sv tb/models/fakeregfile_128x64_volatile.sv $(VOLATILE_TOP)/rtl/
+	! THREADS=4 RTL=$(VOLATILE_TOP)/rtl BUILD=$(VOLATILE_TOP)/bench timeout 1200 bash tb/run.sh backpressure \
+	  > $(VOLATILE_TOP).log 2>&1
+	grep '^build dfm_tb: [0-9.]* s' $(VOLATILE_TOP).log
+	grep '^backpressure  *FAIL .*BENCH FAIL backpressure: result mismatch at vector ' $(VOLATILE_TOP).log

@@ -25,6 +25,19 @@ module fakeregfile_128x64 (
     wclk_last = 1'b1;
   end
 
+`ifdef FAKEREGFILE_128X64_VOLATILE
+  // Read data is lost at the first read clock edge without a read. Verilator
+  // has no X, so there the word is inverted, which no held data can match.
+  logic data_fresh = 1'b0;
+  logic [63:0] lost_data;
+
+`ifdef VERILATOR
+  assign lost_data = ~rdata_out;
+`else
+  assign lost_data = {64{1'bx}};
+`endif
+`endif
+
   // Both ports in one process, so that a read and a write of one address
   // at the same clock edge are seen together and the read data becomes X.
   always @(rclk or wclk) begin
@@ -41,6 +54,15 @@ module fakeregfile_128x64 (
         rdata_out <= memory[raddr_in];
       end
     end
+
+`ifdef FAKEREGFILE_128X64_VOLATILE
+    if (read_edge) begin
+      if (!ren_in && data_fresh) begin
+        rdata_out <= lost_data;
+      end
+      data_fresh <= ren_in;
+    end
+`endif
 
     // Write port
     if (write_edge && wen_in) begin
