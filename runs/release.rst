@@ -5,11 +5,11 @@ Release 1.0
 1. The Release Run
 ==================
 
-Release 1.0 is commit e688d39 (``e688d399c2e7096f90505739027d211422bbadfb``),
-tagged ``v1.0``. Its release run was ``make signoff`` from a fresh clone of
-that commit with an empty build folder, at the Makefile's 8 threads (the
-tile's sign-off beside the top's build at 4), on this machine, without a
-restart. ``signoff run signoff/dfm_tile.toml --release`` and
+Release 1.0 is commit e688d39 (``e688d399c2e7096f90505739027d211422bbadfb``).
+Its release run was ``make signoff`` from a fresh clone of that commit with
+an empty build folder, at the Makefile's 8 threads (the tile's sign-off
+beside the top's build at 4), on this machine, without a restart.
+``signoff run signoff/dfm_tile.toml --release`` and
 ``signoff run signoff/dfm.toml --release`` then ran on its build, side by
 side, at 4 and 8 threads.
 

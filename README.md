@@ -18,7 +18,7 @@ the runs that decided something in `runs/`.
 
 ## Release 1.0
 
-Release 1.0 is commit e688d39, tagged `v1.0`. Its release run was
+Release 1.0 is commit e688d39. Its release run was
 `make signoff` from a fresh clone of that commit with an empty build folder,
 at 8 threads (the tile's sign-off beside the top's build at 4), from 02:48
 to 05:29 without a restart (2 h 41 min), followed by
