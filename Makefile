@@ -88,6 +88,10 @@ $(TILE)/abstract/dfm_tile_%.lib: $(TILE)/final.odb flow/dfm_tile/abstract.tcl $(
 
 $(TILE)/abstract/dfm_tile.lef: $(TILE)/abstract/dfm_tile_ss.lib
 
+# The same session measures the tile's flop arrivals for the hand-off
+TILE_CLOCKS := $(addprefix $(TILE)/abstract/dfm_tile_,ss.clock tt.clock ff.clock)
+$(TILE_CLOCKS): $(TILE)/abstract/dfm_tile_%.clock: $(TILE)/abstract/dfm_tile_%.lib
+
 clean-tile:
 	rm -rf $(TILE)
 
@@ -199,13 +203,16 @@ ci-place: $(TILE)/place_global.odb
 	$(MAKE) --no-print-directory test-check-floorplan
 
 # Landing checks: the model, short unit benches with their bad inputs,
-# sign-off's quick groups, the placed tile, and the early
-# constraint and tap checks of each level on what CI built
+# sign-off's quick groups of both tops (release 1.1's on the patched copy),
+# the placed tile, and the early constraint and tap checks of each level on
+# what CI built
 ci: ci-place $(TOP)/synth.v
 	python3 model/check_model.py
 	$(MAKE) --no-print-directory unit test-unit
 	signoff run signoff/dfm_tile.toml -j $(THREADS) --only lock,design,bench --out build/ci/dfm_tile
 	signoff run signoff/dfm.toml -j $(THREADS) --only lock,design,bench,mutants --out build/ci/dfm
+	$(MAKE) --no-print-directory eco1-source
+	signoff run signoff/dfm_eco1.toml -j $(THREADS) --only lock,design,bench --out build/ci/dfm_eco1
 	signoff run signoff/dfm_tile.toml -j $(THREADS) --early $(TILE)/place_global.odb --out build/ci/dfm_tile.early
 	signoff run signoff/dfm.toml -j $(THREADS) --early $(TOP)/synth.v --out build/ci/dfm.early
 
@@ -216,4 +223,5 @@ ci: ci-place $(TOP)/synth.v
 -include flow/backend_top.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/eco1.mk
 -include tests/unit.mk

@@ -104,8 +104,8 @@ checks-estimated: estimated-views
 # checking session only. The database cases start from the placed levels,
 # and the flat cases from the views of the flat checks (VIEWS).
 BAD        := $(CHECKS)/bad
-TEST_NAMES := test-check-reset-x test-check-cells test-check-array test-check-clock test-check-flat \
-              test-check-spef test-check-gates
+TEST_NAMES := test-check-reset-x test-check-cells test-check-array test-check-clock test-check-clock-view \
+              test-check-flat test-check-spef test-check-gates
 
 .PHONY: $(TEST_NAMES)
 
@@ -151,6 +151,18 @@ test-check-clock:
 	  $(STA) tools/flat/clock_check.tcl > $(BAD)/clock.log 2>&1
 	grep '^INFO  views .* tiles from their liberty' $(BAD)/clock.log
 	grep '^FAIL  insertion_SS ' $(BAD)/clock.log
+
+# The top's hand-off view at SS with release 1.0's clock tree paths on clk
+# and none of its maximum on ring_clk
+test-check-clock-view:
+	mkdir -p $(BAD)/clock_view
+	sed -f tests/cases/clock_view_release_paths.sed $(HANDOFF)/dfm/dfm_ss.lib > $(BAD)/clock_view/dfm_ss.lib
+	! cmp -s $(HANDOFF)/dfm/dfm_ss.lib $(BAD)/clock_view/dfm_ss.lib
+	! FLAT_TOP=$(VIEWS)/dfm FLAT_TILE=$(VIEWS)/dfm_tile VIEW_LIBERTY=$(BAD)/clock_view/dfm_CORNER.lib CORNER=SS MODE=func \
+	  $(STA) tools/flat/clock_check.tcl > $(BAD)/clock_view.log 2>&1
+	grep '^PASS  skew_SS ' $(BAD)/clock_view.log
+	grep '^FAIL  tree_path_clk_SS .* view 352.78 to 233.57 ps' $(BAD)/clock_view.log
+	grep '^FAIL  tree_path_ring_clk_SS .* no min_ or max_clock_tree_path' $(BAD)/clock_view.log
 
 # Every ground capacitance of the top's wires 10 fF larger
 test-check-flat:

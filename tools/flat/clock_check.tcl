@@ -31,16 +31,25 @@ proc arrival {pin} {
   return $value
 }
 
-# Internal insertion of a tile from its Liberty view: the rise values of its
-# clock pin's max_ and min_clock_tree_path arcs
-proc tree_path {liberty kind} {
-  set stream [open "|gzip -dcf $liberty"]
+# Rise value of a clock pin's max_ or min_clock_tree_path arc in a Liberty
+# view, or nothing when the view or the arc is missing
+proc tree_path {liberty pin kind} {
+  if {![file readable $liberty] || [catch {open "|gzip -dcf $liberty"} stream]} {
+    return ""
+  }
   set text [read $stream]
-  close $stream
+  if {[catch {close $stream}]} {
+    return ""
+  }
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    return ""
+  }
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
   set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)}
-  if {![regexp [string map [list KIND $kind] $pattern] $text -> value]} {
-    puts "FAIL  input                     no ${kind}_clock_tree_path in $liberty"
-    exit 1
+  if {![regexp [string map [list KIND $kind] $pattern] $group -> value]} {
+    return ""
   }
   return $value
 }
@@ -69,8 +78,12 @@ foreach pin [get_pins -quiet [all_registers -clock clk -edge_triggered -clock_pi
 
 # From a Liberty view a tile gives two arrivals, its earliest and latest flop
 if {$tile_source eq "liberty"} {
-  set internal_max [tree_path $tile_liberty max]
-  set internal_min [tree_path $tile_liberty min]
+  set internal_max [tree_path $tile_liberty clk max]
+  set internal_min [tree_path $tile_liberty clk min]
+  if {$internal_max eq "" || $internal_min eq ""} {
+    puts "FAIL  input                     no min_ or max_clock_tree_path on clk in $tile_liberty"
+    exit 1
+  }
   foreach tile $tiles {
     set at_pin [arrival [get_pins $tile/clk]]
     dict set sinks $tile [list [expr {$at_pin + $internal_min}] [expr {$at_pin + $internal_max}]]
@@ -118,6 +131,42 @@ verdict insertion_$corner [expr {$latest <= $insertion_limit}] \
   [format "%.1f ps, limit %.0f ps, over %d flops" $latest $insertion_limit [llength $all]]
 verdict skew_$corner [expr {$latest - $earliest <= $skew_limit}] \
   [format "%.1f ps (%.1f to %.1f ps), limit %.0f ps" [expr {$latest - $earliest}] $earliest $latest $skew_limit]
+
+# -----------------------------------------------------------------------------
+# Clock tree paths of the top's view
+# -----------------------------------------------------------------------------
+# The hand-off's Liberty view of this corner must give each clock pin the
+# earliest and latest flop arrival measured here. Its writer times each tile
+# as a Liberty pin load, which puts the tile flops 0.3 to 0.9 ps later than
+# this check does (FF to SS, release 1.0 build), hence the 2 ps tolerance.
+set view_liberty build/handoff/dfm/dfm_CORNER.lib
+if {[info exists ::env(VIEW_LIBERTY)]} {
+  set view_liberty $::env(VIEW_LIBERTY)
+}
+set view_liberty [string map [list CORNER [string tolower $corner]] $view_liberty]
+set view_tolerance 2.0
+
+set ring_arrivals {}
+foreach pin [get_pins -quiet [all_registers -clock ring_clk -edge_triggered -clock_pins]] {
+  lappend ring_arrivals [arrival $pin]
+}
+set ring_arrivals [lsort -real $ring_arrivals]
+
+foreach {port low high} [list clk $earliest $latest ring_clk [lindex $ring_arrivals 0] [lindex $ring_arrivals end]] {
+  set view_min [tree_path $view_liberty $port min]
+  set view_max [tree_path $view_liberty $port max]
+  if {$low eq ""} {
+    verdict tree_path_${port}_$corner 0 "no $port register found"
+  } elseif {![file readable $view_liberty]} {
+    verdict tree_path_${port}_$corner 0 "missing $view_liberty"
+  } elseif {![string is double -strict $view_min] || ![string is double -strict $view_max]} {
+    verdict tree_path_${port}_$corner 0 "no min_ or max_clock_tree_path on $port in $view_liberty"
+  } else {
+    set pass [expr {abs($view_min - $low) <= $view_tolerance && abs($view_max - $high) <= $view_tolerance}]
+    verdict tree_path_${port}_$corner $pass [format "view %.2f to %.2f ps, flops %.2f to %.2f ps, tolerance %.0f ps, %s" \
+      $view_min $view_max $low $high $view_tolerance $view_liberty]
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Neighbouring tiles

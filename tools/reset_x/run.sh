@@ -8,9 +8,10 @@ rtl=$1
 work=$2
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-sram_model=$root/tb/models/fakeregfile_128x64.sv
+# SRAM_MODELS may name the model files of another SRAM option
+sram_models=${SRAM_MODELS:-$root/tb/models/fakeregfile_128x64.sv}
 
-for file in "$rtl/dfm_pkg.sv" "$rtl/dfm.sv" "$sram_model"; do
+for file in "$rtl/dfm_pkg.sv" "$rtl/dfm.sv" $sram_models; do
   if [ ! -s "$file" ]; then
     echo "FAIL  input            missing $file"
     exit 1
@@ -39,7 +40,7 @@ for file in "$rtl"/*.sv; do
 done
 
 if ! iverilog -g2012 -o "$work/reset_x.vvp" -s reset_x_tb \
-       $sources "$sram_model" "$clock_gate" "$here/reset_x_tb.sv" > "$work/build.log" 2>&1; then
+       $sources $sram_models "$clock_gate" "$here/reset_x_tb.sv" > "$work/build.log" 2>&1; then
   grep -m 10 -i error "$work/build.log"
   echo "FAIL  build            see $work/build.log"
   exit 1

@@ -1,0 +1,61 @@
+# dfm_eco1: sign-off of the top level after ECO 1, release 1.1
+
+include = ["signoff/dfm_eco1.limits.toml", "signoff/dfm_common.toml"]
+design  = "build/eco1.json"
+
+# The patched RTL resynthesized for the equivalence check, and the layout
+# that the ECO's stages make from the top's routed database
+[files]
+synth = "build/eco1/synth.v"
+odb   = "build/dfm_eco1/final.odb"
+gds   = "build/dfm_eco1/final.gds"
+
+# The SRAM model whose read data is valid only in the cycle after a read
+# edge, so that every bench run depends on the spill register
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64_volatile.sv", "tb/models/fakeregfile_128x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Frozen layout
+# -----------------------------------------------------------------------------
+# The chip has placed release 1.0's abstract, so its ports, pins, pin order
+# and outline stay. Every start cell keeps its place, and the clock tree its
+# cells, places and sinks, except the leaf buffer of the east tap, whose net
+# gains the clock pin of the new spill gate.
+[frozen]
+start  = "build/dfm/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["clkbuf_1_0__f_clock_tap_east"]
+reason = "the spill gate takes its clock from the same leaf of the east tap as the port and skid gates"
+
+# Targets of the ECO, from the size of the change: 140 spill flops, their
+# output inverters and slot-3 selects (420 cells), four control and gate
+# cells, 33 clock buffers and load cells repeating the skid bank's tree,
+# 457 in all, with 10% for repair; no start cell moves; 608 nets created or
+# reconnected, with 15% for repair and the router's local rip-up.
+[[goal]]
+figure = "cells_added"
+max    = 500
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 700
+
+# Text views of release 1.1 for chip integration, committed from a make
+# signoff run and written again by make handoff
+[[rebuilt]]
+committed = "views/eco1/dfm.lef"
+built     = "build/handoff/views/eco1/dfm.lef"
+
+[[rebuilt]]
+committed = "views/eco1/dfm_*.lib"
+built     = "build/handoff/views/eco1/dfm_*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/dfm_*.sdc"
+built     = "build/handoff/views/eco1/dfm_*.sdc"
