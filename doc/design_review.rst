@@ -10,7 +10,12 @@ shown by a failing case are listed. Items R15 to R21 come from the same
 review of later changes of the architecture, each with its failing case or
 its reason. Items R22 to R29 come from a reading of the landed design at
 89a34ac (its documents, run records and scripts), and each names the run
-that answers it.
+that answers it. Items R30 to R35 come from the review of ECO 1 (release
+1.1, specification section 1.5), given the requirements, the specification
+and the change, which worked result-port stalls of one, two, three and 400
+cycles after a read, a core reset with the spill register full, the first
+access after reset, the override and scan shift through it, in simulation
+with an SRAM whose read data is lost after the read-data cycle.
 
 The table below gives each fault with its severity, the fix now in the
 specification (``doc/spec.rst``) and the interface specification
@@ -359,6 +364,84 @@ covers it. Bench runs are named by their argument ``+test=NAME``.
      - Short runs of each bench in ``make ci`` (``make unit``), each seen
        failing on its bad input (``make test-unit``).
      - ``make ci``.
+
+   * - R30
+     - Spill register unverified. With the SRAM model that holds its read
+       data, a copy of the patched RTL that never uses the spill register
+       (slot 3 taken from the SRAM outputs, as in release 1.0) passes the
+       unit bench and every run of the top bench, and two other mutants of
+       the change survive.
+     - medium
+     - An SRAM model option whose read data is unknown after the cycle that
+       follows a read edge (``tb/models/fakeregfile_128x64_volatile.sv``).
+       Every bench run of release 1.1 and its sign-off bench, gate-level
+       simulation and mutants use it. Release 1.0's RTL fails the top
+       bench with it, which is kept as a check seen failing.
+     - ``make test-sram-volatile``. ``+test=spill``, ``+test=spill_reset``
+       and ``+test=full_gate_override`` in ``signoff/dfm_eco1.toml``.
+   * - R31
+     - ECO netlist against the change. The ECO script loaded the spill
+       register from the slot-3 select on ``credit_return``, where the first
+       form of the change loaded the SRAM outputs on ``credit_return`` and
+       ``!pending_taken``, so the two would not compare register by
+       register. The script also took the override and reset from pins A
+       and B of the skid gate's OR3, which repair had swapped, so the spill
+       gate took ``skid_load`` in place of the reset and hung on the
+       ``res_ready`` path.
+     - medium
+     - The spill register loads on ``credit_return`` alone, whose next
+       state equals the script's select, and its gate takes
+       ``credit_return``, the override and reset. The script finds the
+       override and reset as the two nets that the enables of the port and
+       skid gates share.
+     - Sign-off ``equiv`` of ``signoff/dfm_eco1.toml`` against the
+       resynthesized patched RTL. The enable terms printed by the ECO's
+       netlist stage.
+   * - R32
+     - Documents of the change. Section 8.3 had no row for the spill gate,
+       and the result buffer's comment described the SRAM outputs as the
+       third slot.
+     - low
+     - Section 1.4 describes the three slots and section 8.3 lists
+       ``u_spill_gate``. The patch rewrites the comment.
+     - None (documents).
+   * - R33
+     - Override over a waiting result. Under the general rule a bank loads
+       whenever its gate is open, so with GATEOVR set the spill register
+       would load the SRAM's undriven outputs over a result that waits in
+       it.
+     - medium
+     - The spill register loads on ``credit_return`` alone, as the port and
+       skid registers load on their own terms (section 8.3).
+     - ``+test=full_gate_override``, the 259-pair case with GATEOVR set.
+       The spill gate's check in the buffers' unit bench, seen failing on a
+       copy whose spill register loads whenever its gate is open.
+   * - R34
+     - Tile views read by the top's flow. The top's clock stage sets its
+       target for each tile from the clock tree paths of the tile's Liberty
+       view in ``build/dfm_tile/abstract``, so correcting those values there
+       changes release 1.0's layout.
+     - high
+     - The tile's views in its build folder keep the values of
+       ``write_timing_model``. The tile's abstract session writes its
+       measured flop arrivals and die area to a file of their own, and the
+       hand-off corrects its copies of the tile's views from it.
+     - The tile's views written by the new abstract sessions equal release
+       1.0's byte for byte at SS, TT and FF. The ``dfm`` and ``dfm_tile``
+       rows of ``runs/signoff.csv`` unchanged after ``make signoff``.
+   * - R35
+     - Clock figures after the views. The clock check reads sign-off's
+       netlist and parasitics, which exist only after the sign-off run
+       whose check ``rebuilt`` compares the views, so the views cannot take
+       their clock tree paths from it.
+     - medium
+     - The view writer measures the earliest and latest flop arrivals
+       itself, one corner a session, and writes them and the die area into
+       the views. The clock check confirms them against its own arrivals
+       within 2 ps.
+     - Lines ``tree_path_clk`` and ``tree_path_ring_clk`` of
+       ``make check-clock-SS``, ``-TT`` and ``-FF``, seen failing on
+       release 1.0's view values (``make test-check-clock-view``).
 
 Two faults were suspected and not shown. The first is the timing of F4,
 where the second half of the 3X add and the selection of the head's rows

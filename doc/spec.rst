@@ -79,6 +79,60 @@ shifted-out digits by construction. Injection would have needed a compound
 36-digit add of the carry-save upper part for both product lengths, and that
 carry computed on the side (review finding R17).
 
+1.4 Result Buffer
+-----------------
+
+The result buffer writes each result into its three SRAMs at edge 27 and
+reads the entries in order. A result that has been read passes through three
+slots on its way to the port, listed below from the port backward. They are
+the three stages of the result port in section 3.1 of the interface
+specification.
+
+==== ================================== ================ ============================
+Slot Register                           Clock gate       Loaded from
+==== ================================== ================ ============================
+1    port register (``res_*``)          ``u_head_gate``  skid register, else slot 3
+2    skid register (``skid_word``)      ``u_skid_gate``  slot 3
+3    read data: SRAM outputs, then      ``u_spill_gate`` SRAM outputs, at the end of
+     spill register (``spill_word``)                     the read-data cycle
+==== ================================== ================ ============================
+
+A read is issued whenever an entry is filled, unless slot 3 and the skid
+register both hold a result, so the read enable does not depend on
+``res_ready``. The SRAM outputs are used only in the cycle after a read edge,
+which ``credit_return`` marks. The spill register copies them at the edge
+that ends that cycle, and a result that cannot move on at that edge is
+taken from the spill register at a later edge. A result waiting there moves
+on at the edge of the next read, before the spill register loads again. The
+spill register holds the 140 data bits of an entry, loads on
+``credit_return`` alone and has no reset. Its load term is a register
+output, so it adds no path from ``res_ready``, and its stale contents are
+never used after a core reset, because slot 3 is then empty. The parity
+check reads the SRAM outputs in the read-data cycle.
+
+In release 1.0 slot 3 is the SRAM outputs alone. A result may wait there for
+several cycles with ``ren_in`` low, which needs an SRAM that holds its read
+data (section 10 of ``doc/integration.rst``).
+
+1.5 Releases
+------------
+
+This document describes release 1.1. It is made by ECO 1 on the routed top
+of release 1.0 (commit e688d39), which adds the spill register of section
+1.4 with its clock gate and slot-3 selects. ``flow/dfm_eco1/eco.tcl`` makes
+the change on release 1.0's final database through the targets of
+``flow/eco1.mk``. The tile is not rebuilt, and the ECO must keep every cell
+of release 1.0 in place, with the outline, pins and pin order.
+
+The RTL of release 1.0 stays in ``rtl/``. The change is the patch
+``eco/dfm_eco1.patch``, which make applies to a copy of the RTL and benches
+in ``build/eco1``, and release 1.1's netlist for the equivalence check is
+synthesized from that copy.
+
+Release 1.0 differs only in slot 3 of the result buffer (section 1.4).
+Latency, throughput, result order, the 259 pairs of interface section 3.1,
+the parity check and reset behaviour are the same in both releases.
+
 2. Pipeline
 ===========
 
@@ -482,6 +536,9 @@ Quantity                        Planned ``PP_PER_TILE`` 4 ``PP_PER_TILE`` 5 Run
 ``dfm`` own area, um\ :sup:`2`                            2,689             ``make top-synth``
 ``dfm`` with eight tiles        185,000 117,432           129,931           sum of the above
 =============================== ======= ================= ================= ===================
+
+These counts are those of release 1.0. Release 1.1 adds 140 flops and one
+clock gate to the top (section 1.5).
 
 The tile at ``PP_PER_TILE`` 5 is the nearer to the planned count. At
 4 the head adds its three rows, which puts the top's own logic 5,421 cells
@@ -912,6 +969,11 @@ and east edges. Each of chains 0 to 3 passes 530 or 531 flops in each tile
 (``make tile-scan``), about 4,240 in the row. A scan shift simulation passes
 a pattern through every chain at both levels.
 
+In release 1.1 the ECO stitches the 140 flops of the spill register into
+chains 4 to 6. They are cut into three bands from south to north, 46, 47
+and 47 flops, and each band enters its chain where it adds the shortest
+detour.
+
 8.2 Clock Gating
 ----------------
 
@@ -964,11 +1026,13 @@ Gate              Unit           Bank              Valid term             Reset 
 ``u_tn_gate``     tail           Tn, n = 2 to 5    valid bit of Tn-1      ``reset_in``
 ``u_head_gate``   result buffer  port register     ``head_load``          ``reset``
 ``u_skid_gate``   result buffer  skid register     ``skid_load``          ``reset``
+``u_spill_gate``  result buffer  spill register    ``credit_return``      ``reset``
 ================= ============== ================= ====================== ==========================
 
-The port and skid registers of the result buffer load on ``head_load`` and
-``skid_load`` alone, whichever term opens their gates, so a result that
-waits on the result port holds while the override is set.
+The port, skid and spill registers of the result buffer load on
+``head_load``, ``skid_load`` and ``credit_return`` alone, whichever term
+opens their gates, so a result that waits in any of them holds while the
+override is set. Release 1.0 has no spill register and no ``u_spill_gate``.
 
 A gate that opens more often than this changes only power, and is not seen
 at the ports of ``dfm``. The benches of the tile and of the feeder alone
