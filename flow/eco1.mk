@@ -3,7 +3,7 @@
 # =============================================================================
 
 .PHONY: eco1-source eco1-unit test-eco1-bench eco1-synth eco1 eco1-gds eco1-abstract eco1-scan-shift test-eco1-scan-shift \
-        eco1-checks eco1-check-reset-x eco1-check-layout
+        eco1-checks eco1-check-reset-x eco1-check-layout eco1-pictures
 
 ECO1        := build/dfm_eco1
 ECO1_SOURCE := build/eco1
@@ -101,6 +101,19 @@ $(ECO1)/final.gds: $(ECO1)/final.odb $(TILE)/final.gds flow/dfm/final.tcl
 	$(ECO1_ENV) TILE_GDS=$(CURDIR)/$(TILE)/final.gds STEP=gds \
 	$(call run,$(OPENROAD) flow/dfm/final.tcl,$(ECO1)/gds.log)
 
+# Pictures of the routed ECO top: the whole die, and its east end with the
+# result SRAMs, each with the cells that the change made or touched in red
+ECO1_PICTURE = $(PYTHON_EXE) flow/picture.py --def $(ECO1)/final.def --mark $(ECO1_CHANGE)/eco_cells.txt \
+  --lef $(KIT_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(TILE)/abstract/dfm_tile.lef
+
+eco1-pictures: $(ECO1)/final.png $(ECO1)/east.png
+
+$(ECO1)/final.png: $(ECO1)/final.odb $(ECO1_CHANGE)/eco_cells.txt flow/picture.py
+	$(ECO1_PICTURE) --png $@ --width 1600
+
+$(ECO1)/east.png: $(ECO1)/final.odb $(ECO1_CHANGE)/eco_cells.txt flow/picture.py
+	$(ECO1_PICTURE) --png $@ --width 500 --window 400 0 454.194 104.22
+
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
@@ -129,6 +142,8 @@ ECO1_SCAN        := $(ECO1)/scan_shift
 ECO1_SCAN_BROKEN := tests/cases/scan_eco1_spill_cut.sed
 ECO1_CHECKS      := build/checks_eco1
 ECO1_VIEWS       := build/signoff_eco1
+# The sign-off folder whose netlist and parasitics the layout checks read
+ECO1_SIGNOFF     ?= build/signoff/dfm_eco1
 ECO1_SRAM_MODELS := tb/models/fakeregfile_128x64_volatile.sv tb/models/fakeregfile_128x64.sv
 
 $(ECO1_SCAN)/cells.v: $(TOP_SCAN_MODELS)
@@ -156,7 +171,7 @@ eco1-check-reset-x:
 
 eco1-check-layout:
 	mkdir -p $(ECO1_VIEWS) $(ECO1_CHECKS)
-	ln -sfn ../signoff/dfm_eco1 $(ECO1_VIEWS)/dfm
+	ln -sfn $(CURDIR)/$(ECO1_SIGNOFF) $(ECO1_VIEWS)/dfm
 	ln -sfn ../signoff/dfm_tile $(ECO1_VIEWS)/dfm_tile
 	VIEW_LIBERTY=$(HANDOFF)/dfm_eco1/dfm_CORNER.lib \
 	$(MAKE) --no-print-directory -k check-cells-top check-array $(CLOCK_CHECKS) $(FLAT_CHECKS) \

@@ -21,13 +21,15 @@ model = ["tb/models/fakeregfile_128x64_volatile.sv", "tb/models/fakeregfile_128x
 # -----------------------------------------------------------------------------
 # The chip has placed release 1.0's abstract, so its ports, pins, pin order
 # and outline stay. Every start cell keeps its place, and the clock tree its
-# cells, places and sinks, except the leaf buffer of the east tap, whose net
-# gains the clock pin of the new spill gate.
+# start cells, places and sinks. The change adds the spill bank to the
+# tree: its clock gate, the 21 buffers that repeat the skid bank's subtree
+# (its 12 load cells are no part of the tree), and the 140 spill flops as
+# its sinks.
 [frozen]
 start  = "build/dfm/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["clkbuf_1_0__f_clock_tap_east"]
-reason = "the spill gate takes its clock from the same leaf of the east tap as the port and skid gates"
+except = ["u_result_buffer.u_spill_gate.u_icg", "clkbuf_*_u_result_buffer.spill_clk", "u_result_buffer.spill_word*"]
+reason = "the spill bank's clock gate, its subtree repeating the skid bank's, and the spill flops are what ECO 1 adds to the clock tree; no start cell of the tree changes"
 
 # Targets of the ECO, from the size of the change: 140 spill flops, their
 # output inverters and slot-3 selects (420 cells), four control and gate
