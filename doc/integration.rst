@@ -17,7 +17,8 @@ macro contains eight instances of the hardened tile ``dfm_tile``, the top's
 own logic and eight ``fakeregfile_128x64`` SRAMs. Its function, ports and
 registers are specified in ``doc/interface.rst`` and its implementation in
 ``doc/spec.rst``. These notes give what the chip needs to place, connect,
-time and test it.
+time and test it. They describe release 1.1, and section 13 lists where it
+differs from release 1.0.
 
 1.1 Hand-off
 ------------
@@ -47,7 +48,8 @@ File                        Content
 
 Beside the two level folders, ``views/`` holds the top's LEF, Liberty and
 SDC marked for a commit (section 12), and ``logs/`` the sessions that wrote
-the constraints and reports.
+the constraints and reports. The committed views of release 1.0 are in
+``views/`` and those of release 1.1 in ``views/eco1/`` (section 13).
 
 The functional netlist is the netlist that sign-off's equivalence check
 proves against the final one with ``scan_en`` held at 0. In the top's, the
@@ -56,13 +58,13 @@ tile and the SRAMs are black boxes, and in both ``scan_out`` is tied low.
 1.2 Runs Behind the Figures
 ---------------------------
 
-Every figure in these notes comes from run e688d39, the release run of
-release 1.0: ``make signoff`` at 8 threads from a fresh clone of commit
-e688d39 with an empty build folder. It built both levels to GDS with their
-ECOs, ran the scan shift simulations, the hand-off, the sign-off of the tile
-and the top (SIGNOFF PASS at each) and the own checks, every one of which
-passed, and sign-off's ``--release`` runs of both levels passed on its
-build afterwards.
+Every figure in these notes that names run e688d39 is a figure of release
+1.0, from its release run: ``make signoff`` at 8 threads from a fresh clone
+of commit e688d39 with an empty build folder. It built both levels to GDS
+with their ECOs, ran the scan shift simulations, the hand-off, the sign-off
+of the tile and the top (SIGNOFF PASS at each) and the own checks, every one
+of which passed, and sign-off's ``--release`` runs of both levels passed on
+its build afterwards.
 
 Run e688d39 reproduced the earlier clean rebuild at commit 5b45510, from
 which the committed views in ``views/`` come: every figure of every stage
@@ -71,6 +73,12 @@ GDS and two SPEF files and the session logs differ, by their dates and
 paths. The two GDS files hold the same cells and shapes (KLayout's layout
 comparison). The ``MANIFEST`` of run e688d39 names commit
 ``e688d399c2e7096f90505739027d211422bbadfb``.
+
+Release 1.1 keeps release 1.0's tile, outline and pins. The figures that
+ECO 1 changes are given for release 1.1 in section 13, from its release
+run. The other figures of release 1.0 that depend on the top's layout, such
+as clock, IR drop and the ports' other slacks, have not been measured on
+release 1.1 in these notes.
 
 2. Outline and Pins
 ===================
@@ -171,10 +179,21 @@ The core's clock spine must deliver at ``clk`` the following.
 The Liberty views carry the macro's insertion in their arcs, so the chip's
 timer accounts for it from the clock pin. They are written without a
 driving cell on the clock pins, which the chip's own tree replaces. Their
-``min_clock_tree_path`` and ``max_clock_tree_path`` values on ``clk``
-(352.8 and 233.6 ps at SS, 279.2 and 187.5 ps at TT, 237.2 and 294.1 ps at
-FF, run e688d39) do not bound the flop arrivals of the table above. The
-chip's tree must be balanced on the table, not on those values.
+``min_clock_tree_path`` and ``max_clock_tree_path`` values are the earliest
+and latest flop arrivals of both levels, which the view writer
+(``flow/dfm/abstract.tcl``) measures in the session of each corner as the
+clock check does: on ``clk`` for a rising edge 418.1 and 477.3 ps at SS,
+324.3 and 365.7 ps at TT, 271.4 and 304.2 ps at FF, and on ``ring_clk``
+70.1 and 73.2, 51.1 and 54.2, 40.5 and 43.5 ps (run 1d924f6, on release
+1.0's layout). The clock check of ``make checks`` compares the rising-edge
+values with its own arrivals and allows 2 ps, since it times each tile
+through its netlist where the view writer interpolates the tile's measured
+arrivals by the transition at its clock pin; the falling-edge values are
+not checked. The cell's ``area`` is the die area, 47,336.099 um2. The views
+of run e688d39 gave ``write_timing_model``'s values in their place (352.8
+and 233.6 ps at SS, a minimum above the maximum, and an area of 24,672.6
+um2, the standard cells'), and the committed views were rebuilt from the
+same layout with the corrected values (section 12).
 
 3.2 Ring Clock
 --------------
@@ -320,8 +339,9 @@ functional mode and within 20.4 ps in every mode and corner (run e688d39).
 
 The hand-off reports give, for each mode, setup and hold at SS and hold at
 FF, with the worst slack of each interface and its three worst paths. The
-worst slacks of the functional mode are given below (run e688d39). The
-worst path of each check equals sign-off's figure of the same run.
+worst slacks of the functional mode of release 1.0 are given below (run
+e688d39). The worst path of each check equals sign-off's figure of the same
+run. Section 13 gives release 1.1's slacks at the result port.
 
 ==================== ============== ============= =============
 Interface            Setup, SS (ps) Hold, SS (ps) Hold, FF (ps)
@@ -429,9 +449,9 @@ judges each link with the Liberty views.
 
 Every flop is a scan flop except those of the synchronizers. The macro has
 eight chains, from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the
-east edge, as given below (``build/dfm/scan.chains`` of run e688d39). Each
-flop is an ``SDFHx1``, which has only an inverted output, so every chain
-inverts at each flop.
+east edge, as given below for release 1.0 (``build/dfm/scan.chains`` of run
+e688d39). Each flop is an ``SDFHx1``, which has only an inverted output, so
+every chain inverts at each flop.
 
 ===== ============ ====== =========================================
 Chain Shift clock  Flops  Content
@@ -445,6 +465,11 @@ Chain Shift clock  Flops  Content
 6     ``clk``      319    as chain 4
 7     ``ring_clk`` 66     the ring domain
 ===== ============ ====== =========================================
+
+Release 1.1 adds the 140 flops of the result buffer's spill register to
+chains 4 to 6, 46 to one chain and 47 to each of the other two. Its chain
+lengths are in ``build/dfm_eco1/scan.chains`` of its release run, and its
+patterns must be generated on its own ``dfm.v``.
 
 In the shift mode both clocks run at 10 ns. ``scan_en``, ``scan_in`` and
 ``scan_out`` have 2.0 ns of budget each, and ``scan_en`` reaches every
@@ -491,8 +516,11 @@ Item       Assumed                                      To confirm
 enables    ``ren_in`` and ``wen_in`` active high, as    the polarity of the chip's SRAM
            the names and the kit's behavioural model
            suggest; the Liberty view gives none
-read data  ``rdata_out`` holds the last read while      that the SRAM holds its read data; the
-           ``ren_in`` is low                            result port's third slot depends on it
+read data  release 1.1 uses ``rdata_out`` only in the   for release 1.0 only, that the SRAM
+           cycle after the read edge, so any            holds its read data, since the result
+           synchronous SRAM serves; release 1.0 needs   port's third slot depends on it
+           it to hold the last read while ``ren_in``
+           is low
 timing     the kit's typical view at every corner, with SS and FF views against the slack at the
            cell derates of 0.90 early and 1.10 late;    SRAM pins (section 6.2)
            read access 218 ps, setup and hold 50 ps
@@ -569,10 +597,14 @@ line that names ``make views`` as its maker, a ``#`` line in LEF and SDC
 and a ``/* */`` comment in Liberty. ``make handoff`` writes the same marked
 copies into ``build/handoff/views``, so a committed view equals the one
 that a rebuild of the same layout writes, and sign-off's check ``rebuilt``
-compares the two. The committed views come from run 5b45510; the
-sign-off of the top in run e688d39 found all six equal to the ones that it
-rebuilt, and the LEF, Liberty, netlists, SDC and timing reports of both
-levels were equal byte for byte to those of run 5b45510.
+compares the two. The views of run e688d39 were equal to those of run
+5b45510. The committed views in ``views/`` now come from run 1d924f6
+(``make signoff`` at 8 threads on this machine with the scripts of commit
+1d924f6, which rebuilt release 1.0's layout with the same figures): its
+LEF and SDC equal those of run e688d39, and its Liberty views differ only
+in the clock tree paths and the area (section 3.1). The views of release
+1.1 in ``views/eco1/`` come from the same run and are compared in the same
+way by the ECO's sign-off configuration, ``signoff/dfm_eco1.toml``.
 
 The hand-off's own checks stop ``make handoff`` or ``make views`` on a
 fault, as listed below, and ``make test-handoff`` shows each of them
@@ -588,3 +620,46 @@ Check                        Fails on
 ``tools/manifest.py verify`` a file that is missing, unlisted or changed since
                              the manifest was written
 ============================ ==================================================
+
+13. Changes from Release 1.0
+============================
+
+Release 1.1 is made by ECO 1 on the routed top of release 1.0, which adds a
+140-bit spill register to the result buffer (specification, sections 1.4
+and 1.5), and the table below gives what changes for integration.
+
+========================== ============================ ===================================
+Item                       Release 1.0                  Release 1.1 (run 1d924f6)
+========================== ============================ ===================================
+views                      ``views/``, the same names   ``views/eco1/``: LEF ``dfm.lef``,
+                                                        Liberty ``dfm_ss.lib``,
+                                                        ``dfm_tt.lib`` and ``dfm_ff.lib``,
+                                                        SDC ``dfm_func.sdc`` and
+                                                        ``dfm_shift.sdc``
+pins                       section 2                    unchanged: same outline, pins
+                                                        and pin order (sign-off
+                                                        ``frozen``)
+cells added by ECO 1       none                         463: 140 spill flops with their
+                                                        inverters and slot-3 selects, the
+                                                        spill gate and its enable, 2
+                                                        select drivers, 21 clock buffers
+                                                        and 12 load cells, 6 repair
+                                                        buffers; no cell moved
+setup at SS, result        +173.2 ps outputs, +11.7 ps  +147.3 ps outputs, +12.8 ps
+port                       ``res_ready`` (run e688d39   ``res_ready``
+                           values equal)
+hold at FF, result port    +50.1 ps outputs, +15.3 ps   +51.1 ps outputs, +16.4 ps
+                           ``res_ready``                ``res_ready``
+mean clock arrival at the  429.9 ps at SS               434.5 ps at SS
+port registers
+power, sustained workload  176.83 mW (section 4.2)      177.42 mW
+SRAM read data             held while ``ren_in`` is low used only in the cycle after
+                                                        the read edge (section 10)
+scan chains 4 to 6         318, 318 and 319 flops       364, 365 and 366 flops
+========================== ============================ ===================================
+
+The slacks are those of the hand-off's timing reports of each release in
+run 1d924f6, the power is sign-off's, and the chain lengths come from the
+scan flush. The port budgets of section 6 count from the mean arrival at
+the port registers, which is 4.6 ps later at SS in release 1.1; its views
+carry the new arrivals.

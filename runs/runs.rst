@@ -37,9 +37,15 @@ Run                       Level    Commit    Stage         WNS (ps)  TNS (ps)  H
 ``top_clean_rebuild``     top      5b45510   routed, ECO   +11.6     0.0       +3.7      0          0       0 (102/506)  3,340.3     23,178
 ``tile_release``          tile     e688d39   routed, ECO   +1.4      0.0       +2.8      0          0       0 (36/50)    2,391.4     17,391
 ``top_release``           top      e688d39   routed, ECO   +11.6     0.0       +3.7      0          0       0 (102/506)  3,340.3     23,178
+``top_eco1``              top      1d924f6   routed, ECO 1 +10.5     0.0       +3.4      0          0       0 (102/506)  3,423.9     23,641
 ========================= ======== ========= ============= ========= ========= ========= ========== ======= ============ =========== =======
 
-Area and cells count standard cells without taps, fill or macros. The
+``top_eco1`` is release 1.1's top, ECO 1 on the top's routed database
+of run 1d924f6 (``make signoff`` at 8 threads from an empty build folder),
+with sign-off's figures; its markers are those of both of the ECO's
+routings, and ``eco1.rst`` describes it. In the same run the tile and
+release 1.0's top gave the figures of ``tile_release`` and ``top_release``
+again. Area and cells count standard cells without taps, fill or macros. The
 ``tile_route``, ``tile_eco``, ``top_eco`` and ``top_final`` figures are
 sign-off's, with extracted parasitics; a TNS is the sum of the missing
 endpoints. ``top_eco`` is the top's second ECO and ``top_final`` its third,

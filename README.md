@@ -16,35 +16,95 @@ The specification is in `doc/spec.rst`, the port and register behaviour in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and
 the runs that decided something in `runs/`.
 
+## Release 1.1
+
+Release 1.1 is release 1.0's top with ECO 1, which adds a 140-bit spill
+register to the result buffer, so that the result port uses the result
+SRAMs' outputs only in the cycle after a read edge and no longer relies on
+the SRAM holding its read data (specification sections 1.4 and 1.5,
+`runs/eco1.rst`). The tile, the outline, the pins and their order are
+release 1.0's. The ECO is scripted `make` stages on the top's routed
+database (`flow/eco1.mk`), with the RTL and bench change as a patch
+(`eco/dfm_eco1.patch`) that make applies to a copy in the build folder;
+`make signoff` builds release 1.0 and then the ECO.
+
+Its release run, `make signoff` from a fresh clone of the release commit
+with `--release` at all three configurations, has not run yet. Every figure
+of this section comes from run 1d924f6: `make signoff` at 8 threads on this
+machine from an empty build folder with the scripts of commit 1d924f6, in
+which the ECO's sign-off ran at 7 threads beside release 1.0's.
+
+* ECO's top: SIGNOFF OPEN with 30 checks passed and one open, the ECO's
+  own goal `nets_rerouted` (851 against at most 700; `signoff/pending`).
+  It is therefore not signed off. `frozen` passed: no start cell moved or
+  was removed, ports, pins, pin order and outline are release 1.0's, and
+  the clock tree changed only by what the change adds to it.
+* Release 1.0 in the same run: its layout's figures and sign-off's figures
+  equal those of run e688d39 (`runs/signoff.csv` unchanged by the
+  `--record` runs of the tile and the top); the top's sign-off failed only
+  `rebuilt`, because it started 24 s before the new views were copied into
+  `views/`, and `rebuilt` passed on its own afterwards. The tile's sign-off
+  gave SIGNOFF PASS.
+* Scan flush through every chain with the spill flops in it passed (chains
+  4 to 6 now 364, 365 and 366 flops) and failed on a copy cut at a spill
+  flop; the four-state reset simulation passed with the volatile SRAM model.
+* CI (`.ci/run` with an empty HOME) passed at cb5ce83 in 19 min 20 s, with
+  the ECO's `lock`, `design` and `bench` on the patched copy.
+
+### Targets and results of the ECO's top
+
+| Target | Specification | Measured, run 1d924f6 | Check |
+|---|---|---|---|
+| Function | bit-exact to `model/dfm_model.py`, SRAM read data valid only after the read edge | every bench run passes, RTL and gate level, with the volatile SRAM model | sign-off `bench`, `gatesim` |
+| Throughput | one result per cycle | 100.00 results per 100 cycles | sign-off `bench`, goal met |
+| Latency | 27 edges read to write, 31 port to port | unchanged, checked exactly | bench run `workload` |
+| Setup at SS, 5% OCV | no negative slack | +10.5 ps (release 1.0: +11.6) | sign-off `slack` |
+| Hold at SS, TT and FF | met | +3.4 ps FF, +9.8 ps TT, +18.8 ps SS | sign-off `slack` |
+| Port budgets | 425 ps in, 470 ps out, 2.0 ns ring | met at every corner and mode; port-register skew 21.3 ps | sign-off `slack`, `clocks` |
+| Clock slew | 60 ps at TT | 56.5 ps | sign-off `clocks` |
+| Signal slew | the kit's 0.32 ns | worst 0.2805 ns at SS | sign-off `electrical` |
+| Static IR drop | 1.5% at the top | 0.88% | sign-off `ir` |
+| Outline, pins | release 1.0's | unchanged | sign-off `frozen` |
+| ECO size | at most 500 cells added, none moved, at most 700 nets rerouted | 463 added, 0 moved, 0 resized or removed, 851 nets rerouted (open) | sign-off `frozen`, `goals` |
+| Router | no violations | 0 markers after each of the ECO's two routings | figure `eco_route_drc_markers` |
+| Equivalence | final netlist against the resynthesized patched RTL | proved | sign-off `equiv` |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` |
+| DRC, LVS | clean | 0 violations in 102 of 506 windows; LVS clean | sign-off `drc`, `lvs` |
+| Power | (for information) | 177.4 mW, workload at TT (release 1.0: 176.8) | sign-off `power` |
+| Own checks | scan flush, reset, clock, flat timing, cells, array | scan flush through all 8 chains passed, and failed on a cut chain; reset simulation, SLVT 1.2%, hold buffers 2.95% of cell area, utilization, array checks passed; clock and flat timing: see below | `make eco1-checks`, `make eco1-scan-shift` |
+
+### Closed and open
+
+* Closed: the change, reviewed (rows R30 to R35 of `doc/design_review.rst`);
+  the SRAM model option whose read data is lost after the read-data cycle,
+  on which release 1.0's RTL fails the top bench (`make test-sram-volatile`,
+  a known weakness of release 1.0) and release 1.1's passes every bench
+  run; the ECO's stages with zero router markers; its sign-off
+  configuration `signoff/dfm_eco1.toml` with the frozen start and the
+  ECO's goals; views of release 1.1 in `views/eco1/` and of release 1.0,
+  with corrected clock tree paths and area, in `views/`.
+* Open: the goal `nets_rerouted` (851 against 700); the release run of
+  release 1.1 and the `--release` runs of all three configurations; a clean
+  sign-off of release 1.0's top in one run with the new views (its run here
+  failed only `rebuilt`, for the order of the copy, which then passed on
+  its own). The control mutant that survives is release 1.0's feeder gate
+  survivor (`rtl/dfm_feeder.sv:60`), not a line of the change.
+
 ## Release 1.0
 
-Release 1.0 is commit e688d39. Its release run was
-`make signoff` from a fresh clone of that commit with an empty build folder,
-at 8 threads (the tile's sign-off beside the top's build at 4), from 02:48
-to 05:29 without a restart (2 h 41 min), followed by
-`signoff run signoff/dfm_tile.toml --release` (14 min, 4 threads) and
-`signoff run signoff/dfm.toml --release` (20 min, 8 threads, beside the tile's)
-on its build. Every figure in this section comes from that run
-(`runs/release.rst`), except the reference model's (from `make ci`) and the
-further DRC draws (`--seed`, some on the layouts of run 5b45510, which
-the release run reproduced: see below).
-
-* Tile: SIGNOFF PASS with 27 checks in the run, and SIGNOFF PASS with 28 at
-  `--release`, whose `record` check found its 16 figures within 2% of
-  `runs/signoff.csv`.
-* Top: SIGNOFF PASS with 30 checks in the run, `rebuilt` among them (the
-  six committed views in `views/` equal the rebuilt ones), and
-  SIGNOFF PASS with 31 at `--release`, `record` among them.
-* Every own check of `make checks` passed and `make test-checks` saw each
-  fail on its bad input; both scan flushes passed and failed on their
-  broken chains; `make test-handoff` passed.
-* The release run reproduced run 5b45510 (`runs/clean_rebuild.rst`): every
-  stage's figures, sign-off's figures and `runs/signoff.csv` are equal, and
-  of the hand-off's 48 files only the two GDS and two SPEF files and the
-  hand-off's session logs differ, by their dates and paths; the GDS files
-  hold the same cells and shapes.
-* CI (`.ci/run` with an empty HOME, calling `make ci`) passed in a fresh
-  clone of e688d39 in 11 min 42 s.
+Release 1.0 is commit e688d39. Its release run was `make signoff` from a
+fresh clone of that commit with an empty build folder, at 8 threads, 2 h
+41 min, followed by `signoff run ... --release` of the tile and the top on
+its build (`runs/release.rst`); every figure in this section comes from
+that run, except the reference model's (from `make ci`) and the further DRC
+draws (`--seed`). The tile gave SIGNOFF PASS with 27 checks and 28 at
+`--release`, the top SIGNOFF PASS with 30 and 31 at `--release`; every own
+check, both scan flushes and the hand-off checks passed, and the run
+reproduced run 5b45510 (`runs/clean_rebuild.rst`). The Liberty views of
+that run gave `write_timing_model`'s clock tree paths and the cells' area;
+the committed views now carry the measured flop arrivals and the die area
+(`doc/integration.rst` section 3.1), from the same layout.
 
 ### Targets and results
 
@@ -131,9 +191,13 @@ unchanged (`doc/spec.rst` section 1.3, review rows R17 and R28).
 ### Known weaknesses
 
 * The kit's SRAM views give no polarity for `ren_in` and `wen_in`; both are
-  taken as active high. The result port's third slot relies on the SRAM
-  holding its read data while `ren_in` is low, which the kit's Liberty does
-  not state (`doc/integration.rst` section 10).
+  taken as active high. Release 1.0's result port takes its third slot from
+  the SRAM outputs and so relies on the SRAM holding its read data while
+  `ren_in` is low, which the kit's Liberty does not state
+  (`doc/integration.rst` section 10). With an SRAM model that loses its
+  read data after the read-data cycle, release 1.0's RTL fails the top
+  bench (`make test-sram-volatile` keeps that failure as a check); release
+  1.1 removes the dependence.
 * The detailed router can stop in an ECO with DRT-1231 on a pin whose
   access its own pin access step had found; the stage then routes again in
   a new session. Neither the release run nor run 5b45510 met it.
@@ -176,10 +240,13 @@ The main make targets are listed below. Every stage writes
 | Target | Result |
 |---|---|
 | `make ci` | the landing checks (the test command; `.ci/run` calls it) |
-| `make signoff` | both levels from the checkout to GDS, the scan shift simulations, sign-off of both levels, the own checks and the hand-off views |
+| `make signoff` | both levels from the checkout to GDS, ECO 1 on the top, the scan shift simulations, sign-off of both levels and of the ECO's top, the own checks and the hand-off views |
 | `make tile-final`, `make tile-abstract` | the tile to its final database and GDS, and its views for the top |
 | `make top-gds` | the top to its final database and GDS on the tile's views |
 | `make tile-scan-shift`, `make top-scan-shift` | the scan flush of each level's chains (with `test-` the broken cases) |
+| `make eco1-gds`, `make eco1-scan-shift`, `make eco1-checks` | release 1.1: ECO 1's stages on the top's routed database to GDS, its scan flush, and the own checks of its layout |
+| `make eco1-unit`, `make test-eco1-bench` | the unit benches of the patched copy and the top bench's new checks seen failing on their bad copies |
+| `make test-sram-volatile` | release 1.0's RTL seen failing the top bench with the SRAM model that loses its read data |
 | `make checks`, `make test-checks` | the project's own checks, and each seen failing on its bad input |
 | `make unit`, `make test-unit` | short runs of the unit benches (tail, array, buffers, ring node, SRAM model), and each seen failing on its bad input |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlists with and without scan, SPEF, plain SDC for each mode, pin tables and timing reports by interface of both levels, with a manifest, in `build/handoff` |
