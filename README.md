@@ -48,6 +48,11 @@ which the ECO's sign-off ran at 7 threads beside release 1.0's.
 * Scan flush through every chain with the spill flops in it passed (chains
   4 to 6 now 364, 365 and 366 flops) and failed on a copy cut at a spill
   flop; the four-state reset simulation passed with the volatile SRAM model.
+* G1 of the views: release 1.0's clock check of the same run confirmed the
+  new clock tree paths of its views within 2 ps at SS, TT and FF
+  (418.15 to 477.31 ps in the view against flop arrivals of 418.15 to
+  476.42 ps at SS), and `make test-check-clock-view` is among the bad
+  inputs of `make test-checks`.
 * CI (`.ci/run` with an empty HOME) passed at cb5ce83 in 19 min 20 s, with
   the ECO's `lock`, `design` and `bench` on the patched copy.
 
@@ -72,7 +77,7 @@ which the ECO's sign-off ran at 7 threads beside release 1.0's.
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` |
 | DRC, LVS | clean | 0 violations in 102 of 506 windows; LVS clean | sign-off `drc`, `lvs` |
 | Power | (for information) | 177.4 mW, workload at TT (release 1.0: 176.8) | sign-off `power` |
-| Own checks | scan flush, reset, clock, flat timing, cells, array | scan flush through all 8 chains passed, and failed on a cut chain; reset simulation, SLVT 1.2%, hold buffers 2.95% of cell area, utilization, array checks passed; clock and flat timing: see below | `make eco1-checks`, `make eco1-scan-shift` |
+| Own checks | scan flush, reset, clock, flat timing, cells, array | scan flush through all 8 chains passed, and failed on a cut chain; reset simulation, SLVT 1.2%, hold buffers 2.95% of cell area, utilization, array checks passed; clock insertion 480.0 ps SS, 367.7 TT, 305.6 FF over 21,057 flops, skew 58.1, 40.8 and 32.4 ps, neighbouring tiles 6.2 ps at FF, view clock tree paths within 2 ps; flat timing of every hop had not finished when this was written | `make eco1-checks`, `make eco1-scan-shift` |
 
 ### Closed and open
 
