@@ -77,7 +77,7 @@ which the ECO's sign-off ran at 7 threads beside release 1.0's.
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` |
 | DRC, LVS | clean | 0 violations in 102 of 506 windows; LVS clean | sign-off `drc`, `lvs` |
 | Power | (for information) | 177.4 mW, workload at TT (release 1.0: 176.8) | sign-off `power` |
-| Own checks | scan flush, reset, clock, flat timing, cells, array | scan flush through all 8 chains passed, and failed on a cut chain; reset simulation, SLVT 1.2%, hold buffers 2.95% of cell area, utilization, array checks passed; clock insertion 480.0 ps SS, 367.7 TT, 305.6 FF over 21,057 flops, skew 58.1, 40.8 and 32.4 ps, neighbouring tiles 6.2 ps at FF, view clock tree paths within 2 ps; flat timing of every hop had not finished when this was written | `make eco1-checks`, `make eco1-scan-shift` |
+| Own checks | scan flush, reset, clock, flat timing, cells, array | scan flush through all 8 chains passed, and failed on a cut chain; reset simulation, SLVT 1.2%, hold buffers 2.95% of cell area, utilization, array checks passed; clock insertion 480.0 ps SS, 367.7 TT, 305.6 FF over 21,057 flops, skew 58.1, 40.8 and 32.4 ps, neighbouring tiles 6.2 ps at FF, view clock tree paths within 2 ps; flat timing of every hop met in func and shift at SS and FF (worst setup +98.7 ps at SS, hold +43.6 ps at FF); all passed (`make eco1-checks`) | `make eco1-checks`, `make eco1-scan-shift` |
 
 ### Closed and open
 
