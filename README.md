@@ -44,7 +44,8 @@ which the ECO's sign-off ran at 7 threads beside release 1.0's.
   `--record` runs of the tile and the top); the top's sign-off failed only
   `rebuilt`, because it started 24 s before the new views were copied into
   `views/`, and `rebuilt` passed on its own afterwards. The tile's sign-off
-  gave SIGNOFF PASS.
+  gave SIGNOFF PASS, `make checks` passed and `make test-checks` saw each
+  check fail on its bad input.
 * Scan flush through every chain with the spill flops in it passed (chains
   4 to 6 now 364, 365 and 366 flops) and failed on a copy cut at a spill
   flop; the four-state reset simulation passed with the volatile SRAM model.
