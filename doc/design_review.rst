@@ -15,7 +15,9 @@ that answers it. Items R30 to R35 come from the review of ECO 1 (release
 and the change, which worked result-port stalls of one, two, three and 400
 cycles after a read, a core reset with the spill register full, the first
 access after reset, the override and scan shift through it, in simulation
-with an SRAM whose read data is lost after the read-data cycle.
+with an SRAM whose read data is lost after the read-data cycle. Item R36
+is a fault of the parity reports found in the landed release 1.1, whose
+fix went into ECO 1 before its release run.
 
 The table below gives each fault with its severity, the fix now in the
 specification (``doc/spec.rst``) and the interface specification
@@ -442,6 +444,21 @@ covers it. Bench runs are named by their argument ``+test=NAME``.
      - Lines ``tree_path_clk`` and ``tree_path_ring_clk`` of
        ``make check-clock-SS``, ``-TT`` and ``-FF``, seen failing on
        release 1.0's view values (``make test-check-clock-view``).
+   * - R36
+     - Error after a W1C. The ring records error A of a buffer, and a W1C
+       of its sticky bit follows one or two ring edges later. Error B of
+       the same buffer arrives one to five ``clk`` edges after the W1C,
+       while A's handshake is still returning to idle. Release 1.0's report
+       discards B, so STATUS stays clear although B's read failed.
+     - high
+     - Each report holds the first error that arrives during a report of
+       its buffer, with its index, and starts its report once the
+       handshake is idle (interface specification, section 6.4). A core
+       reset drops the held error.
+     - ``+test=parity_clear``, which sweeps the W1C over one to three ring
+       edges after A's record and B's read over one to five ``clk`` edges
+       after the W1C, for each buffer, and fails on release 1.0's report
+       (``make test-eco1-bench``).
 
 Two faults were suspected and not shown. The first is the timing of F4,
 where the second half of the 3X add and the selection of the head's rows

@@ -167,8 +167,10 @@ insertion limit is 595 ps and the skew limit 100 ps.
 
 The core's clock spine must deliver at ``clk`` the following.
 
-* A period of 943 ps, with a transition no slower than that of a
-  ``BUFx4_ASAP7_75t_R`` driving the pin, which the constraints assume.
+* A period of 943 ps, or a longer one within the ratio to ``ring_clk`` that
+  section 2 of the interface specification gives, with a transition no
+  slower than that of a ``BUFx4_ASAP7_75t_R`` driving the pin, which the
+  constraints assume.
 * Jitter within the uncertainty that the constraints reserve on ``clk``:
   28 ps for setup and 8 ps for hold.
 * An edge that leads the clock of the chip's registers that exchange data
@@ -396,7 +398,10 @@ Reset          While asserted and after release    Ports ready
 
 The following sequencing is required.
 
-* At power-up both resets must be asserted. They may be released in either
+* At power-up both resets must be asserted while both clocks run, for at
+  least 3 rising edges of ``clk`` and at least as many rising edges of
+  ``ring_clk`` as the ring has nodes, with the ring's master sending nothing
+  and discarding what it receives. The resets may then be released in either
   order and at any time relative to each other.
 * ``clk`` must run after ``rst_n`` rises. The core's registers reset
   synchronously while the reset synchronizer's output is low and for 30
@@ -467,9 +472,10 @@ Chain Shift clock  Flops  Content
 ===== ============ ====== =========================================
 
 Release 1.1 adds the 140 flops of the result buffer's spill register to
-chains 4 to 6, 46 to one chain and 47 to each of the other two. Its chain
-lengths are in ``build/dfm_eco1/scan.chains`` of its release run, and its
-patterns must be generated on its own ``dfm.v``.
+chains 4 to 6, 46 to one chain and 47 to each of the other two, and the 16
+flops of the parity reports' held errors to the chains of the core domain.
+Its chain lengths are in ``build/dfm_eco1/scan.chains`` of its release run,
+and its patterns must be generated on its own ``dfm.v``.
 
 In the shift mode both clocks run at 10 ns. ``scan_en``, ``scan_in`` and
 ``scan_out`` have 2.0 ns of budget each, and ``scan_en`` reaches every
@@ -625,8 +631,9 @@ Check                        Fails on
 ============================
 
 Release 1.1 is made by ECO 1 on the routed top of release 1.0, which adds a
-140-bit spill register to the result buffer (specification, sections 1.4
-and 1.5), and the table below gives what changes for integration.
+140-bit spill register to the result buffer and a held error to each parity
+report (specification, sections 1.4, 1.5 and 7.2), and the table below
+gives what changes for integration.
 
 ========================== ============================ ===================================
 Item                       Release 1.0                  Release 1.1 (run 1d924f6)
@@ -655,6 +662,9 @@ port registers
 power, sustained workload  176.83 mW (section 4.2)      177.42 mW
 SRAM read data             held while ``ren_in`` is low used only in the cycle after
                                                         the read edge (section 10)
+parity error during a      discarded                    held and reported once the
+report of its buffer                                    handshake is idle (interface
+                                                        specification, section 6.4)
 scan chains 4 to 6         318, 318 and 319 flops       364, 365 and 366 flops
 ========================== ============================ ===================================
 

@@ -54,6 +54,10 @@ Every output is driven by a register, except that ``op_ready`` and
 ``res_valid`` are also gated by the core reset synchronizer, so that they fall
 as soon as ``rst_n`` falls.
 
+The periods given for ``clk`` and ``ring_clk`` are the shortest. Either clock
+may run slower, provided that the period of ``ring_clk`` is at most eight
+times that of ``clk``.
+
 3. Operand Interface
 ====================
 
@@ -69,7 +73,9 @@ is asserted or stretched (section 7.1). ``op_valid`` may be high while
 
 With ``res_ready`` held low, exactly 259 operand pairs are accepted before
 ``op_ready`` falls: 128 fill the result buffer, three wait in the result
-port's stages and 128 fill the operand buffer.
+port's stages and 128 fill the operand buffer. Once ``op_ready`` has fallen
+with ``res_ready`` low, a result transfer at edge *n* raises ``op_ready``
+after edge *n* + 11.
 
 3.2 Rounding Direction
 ----------------------
@@ -105,8 +111,10 @@ digits). A signaling NaN has bit 121 set.
 A result transfer completes at a rising edge of ``clk`` at which
 ``res_valid`` and ``res_ready`` are both high. ``res_valid`` does not wait
 for ``res_ready``. While ``res_ready`` is low, the result on the port is held
-unchanged. Results are delivered in operand order, without gaps in the tag
-sequence that was presented.
+unchanged. While results are waiting and ``res_ready`` is high, one result is
+delivered at every edge, with no cycle of ``res_valid`` low between them.
+Results are delivered in operand order, without gaps in the tag sequence
+that was presented.
 
 4.2 Result Value and Flags
 --------------------------
@@ -254,15 +262,18 @@ Bits   Field     Function
 A write of 1 to OBERR or RBERR clears it. If an error of that buffer is
 recorded in the same ``ring_clk`` cycle, the bit stays set: a set wins over
 a clear. FIRSTIDX and FIRSTBUF are loaded only by an error recorded while
-both sticky bits are clear, and are otherwise held. Where errors of both
-buffers are recorded at the same edge, FIRSTBUF and FIRSTIDX name the
-operand-buffer error.
+both sticky bits are clear, and are otherwise held. An error recorded at the
+``ring_clk`` edge of a W1C finds the sticky bits as they were before that
+edge, so FIRSTIDX and FIRSTBUF are held where either bit was set. Where
+errors of both buffers are recorded at the same edge, FIRSTBUF and FIRSTIDX
+name the operand-buffer error.
 
 The control bits reach the core domain through two-flop synchronizers, and
 RBCHK and RBINJ then travel to the east end through the tiles. A change of
 CTRL takes effect everywhere in the core within 16 rising edges of ``clk``
-after the ``ring_clk`` edge that loads it. Each bit is synchronized on its
-own.
+after the ``ring_clk`` edge that loads it, so every buffer write or read at
+the 16th of these edges or later uses the new value. OBINJ and RBINJ act on
+writes, and OBCHK and RBCHK on reads. Each bit is synchronized on its own.
 
 6.4 Parity
 ----------
@@ -296,10 +307,36 @@ the ring domain. It raises a request with the entry index held stable, the
 ring domain records the error and raises an acknowledge, the core drops the
 request, and the ring domain drops the acknowledge. Both request and
 acknowledge cross through two-flop synchronizers, and the index is read only
-while the synchronized request is high. While a report of a buffer is in
-progress, further errors of that buffer are not reported. Both handshakes
-start at the west end, next to the ring node. A result-buffer error is
-carried there from the east end through the tiles, with the entry index.
+while the synchronized request is high. A report is in progress from the
+rise of its request until the core's synchronized acknowledge has fallen
+again. Both handshakes start at the west end, next to the ring node. A
+result-buffer error is carried there from the east end through the tiles,
+with the entry index. An error arrives at the report logic at the 2nd
+(operand buffer) or the 10th (result buffer) rising edge of ``clk`` that
+follows the read of the failing entry.
+
+The errors of one buffer are reported as follows.
+
+* An error that arrives while no report of its buffer is in progress and no
+  error of its buffer is held starts a report at once.
+* The first error that arrives while a report of its buffer is in progress
+  is held with its entry index, and its report starts as soon as the
+  handshake is idle.
+* Further errors of the buffer while one is held are not reported. An error
+  that arrives at the edge at which the held error's report starts is held
+  in its place.
+
+An error whose failing read comes after a W1C of its buffer's sticky bit is
+therefore recorded again, however soon after the W1C it comes. The sticky
+bit is set, and FIRSTIDX and FIRSTBUF are loaded if both sticky bits are
+clear. Where the error is not reported because another error of its buffer
+is held, the held error's record comes after the W1C as well and sets the
+bit, with the held error's index.
+
+For a buffer with no report in progress and no held error, the error is
+recorded at the fourth rising edge of ``ring_clk``, at the latest, after the
+edge of ``clk`` at which it arrives. The RTL records it at the third, and
+the fourth covers a request synchronizer that resolves late.
 
 7. Resets
 =========
@@ -315,7 +352,8 @@ reset is stretched inside the core so that it reaches every pipeline stage.
 A core reset alone empties both buffers, drops every operation in flight
 and every result not yet delivered, and restores the full credit of the
 result buffer. It does not change the ring's registers, so CTRL and STATUS,
-with any recorded error, are kept. The entry indices held for parity
+with any recorded error, are kept. A core reset drops a report request and
+an error held for a report (section 6.4). The entry-index registers of the
 reports are not reset, so a report request that the ring domain has already
 captured is recorded with the index that was reported, or not at all.
 
@@ -336,8 +374,9 @@ forwarded as in reset. A packet sampled at the third edge or later is
 executed.
 
 A parity report that the ring domain had not yet acknowledged when the ring
-reset came is recorded after the reset. A report that it had acknowledged is
-lost with the rest of STATUS.
+reset came, and an error that the core holds for a report, are recorded
+after the reset. A report that it had acknowledged is lost with the rest of
+STATUS.
 
 8. Resolution of Conflicts
 ==========================
@@ -357,7 +396,9 @@ operand in the first cycle after a core reset  accepted at the first edge at whi
                                                (the 35th after ``rst_n`` rises)
 operand while ``op_ready`` is low              not accepted; the source holds it
 core reset during a parity report              the ring records the reported index or nothing
-two errors of one buffer in one report         one report; the sticky bit is set once
+two errors of one buffer in one report         the second is held and reported after the first, so
+                                               the sticky bit is set again if a W1C cleared it in
+                                               between; a third is not reported
 ============================================== ==========================================================
 
 9. Test and Clock Gating

@@ -119,7 +119,8 @@ data (section 10 of ``doc/integration.rst``).
 
 This document describes release 1.1. It is made by ECO 1 on the routed top
 of release 1.0 (commit e688d39), which adds the spill register of section
-1.4 with its clock gate and slot-3 selects. ``flow/dfm_eco1/eco.tcl`` makes
+1.4 with its clock gate and slot-3 selects, and a held error to each of the
+two parity reports (section 7.2). ``flow/dfm_eco1/eco.tcl`` makes
 the change on release 1.0's final database through the targets of
 ``flow/eco1.mk``. The tile is not rebuilt, and the ECO must keep every cell
 of release 1.0 in place, with the outline, pins and pin order.
@@ -129,9 +130,14 @@ The RTL of release 1.0 stays in ``rtl/``. The change is the patch
 in ``build/eco1``, and release 1.1's netlist for the equivalence check is
 synthesized from that copy.
 
-Release 1.0 differs only in slot 3 of the result buffer (section 1.4).
-Latency, throughput, result order, the 259 pairs of interface section 3.1,
-the parity check and reset behaviour are the same in both releases.
+Release 1.0 differs in two points. Slot 3 of its result buffer is the SRAM
+outputs alone (section 1.4). Its parity reports keep no held error, so an
+error that arrives while a report of its buffer is in progress is discarded.
+The handshake of a report takes about three ``ring_clk`` cycles after its
+record to return to idle. An error that arrives in that time is lost, and the
+sticky bit stays clear if a W1C cleared it after the record. Latency,
+throughput, result order, the 259 pairs of interface section 3.1, the parity
+check of each read and reset behaviour are the same in both releases.
 
 2. Pipeline
 ===========
@@ -537,8 +543,10 @@ Quantity                        Planned ``PP_PER_TILE`` 4 ``PP_PER_TILE`` 5 Run
 ``dfm`` with eight tiles        185,000 117,432           129,931           sum of the above
 =============================== ======= ================= ================= ===================
 
-These counts are those of release 1.0. Release 1.1 adds 140 flops and one
-clock gate to the top (section 1.5).
+These counts are those of release 1.0. Release 1.1 adds 156 flops and one
+clock gate to the top (section 1.5). The flops are the 140 of the spill
+register and, in each of the two parity reports, a held flag with a reset
+and 7 held-index bits without one.
 
 The tile at ``PP_PER_TILE`` 5 is the nearer to the planned count. At
 4 the head adds its three rows, which puts the top's own logic 5,421 cells
@@ -911,11 +919,16 @@ asynchronous reset. The synchronized core reset gates ``op_ready`` and
 ``res_valid`` as soon as ``rst_n`` falls (review finding R8). Clock gates are
 held open while the reset is asserted, so that every register sees it.
 
-The entry-index registers of the parity reports are exempt from the core
-reset, as are their copies on ``pass_west`` on the way from the result
-buffer. Only the report request is cleared. A core reset during a report
-thus leaves the ring domain with the reported index or with no record
-(review finding R16).
+Each parity report has two entry-index registers, the reported index and
+the held index (section 7.2), and these four registers are the only ones of
+the report path that are exempt from the core reset. The core reset clears
+the report request and the held flag. The copies of the result-buffer index
+on ``pass_west`` are cleared with the error bit that qualifies them. A core
+reset during a report thus leaves the ring domain with the reported index or
+with no record (review finding R16). After a core reset drops a request, no
+parity error can arrive for 37 cycles of ``clk``, so the reported index
+holds until the ring domain's copy of that request has fallen, at any ratio
+of the clock periods that section 2 of the interface specification allows.
 
 7.2 Clock Domains
 -----------------
@@ -946,6 +959,13 @@ request (review finding R5). RBCHK and RBINJ travel east on ``pass_east``
 after their synchronizers, and section 6.3 of the interface specification
 bounds the time that a change of CTRL takes to act.
 
+The core side of each report is ``dfm_error_report``. It keeps an error that
+arrives during a report of its buffer in a held flag and a held index, by
+the rules of section 6.4 of the interface specification, and loads the held
+index into the reported index when that error's report starts. The reported
+index changes only when a report starts, and a report starts only while the
+handshake is idle.
+
 8. Test
 =======
 
@@ -972,7 +992,8 @@ a pattern through every chain at both levels.
 In release 1.1 the ECO stitches the 140 flops of the spill register into
 chains 4 to 6. They are cut into three bands from south to north, 46, 47
 and 47 flops, and each band enters its chain where it adds the shortest
-detour.
+detour. The ECO also stitches the 16 flops of the two reports' held errors
+into the chains of the core domain.
 
 8.2 Clock Gating
 ----------------

@@ -1,7 +1,7 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -63,7 +63,10 @@
+@@ -63,7 +63,11 @@
        "+test=ring_reset",
        "+test=parity",
        "+test=gate_override",
@@ -9,10 +9,81 @@ diff -ruN a/design.json b/design.json
 +      "+test=workload",
 +      "+test=spill",
 +      "+test=spill_reset",
-+      "+test=full_gate_override"
++      "+test=full_gate_override",
++      "+test=parity_clear"
      ]
    },
    "spec": "doc/spec.rst",
+diff -ruN a/rtl/dfm_error_report.sv b/rtl/dfm_error_report.sv
+--- a/rtl/dfm_error_report.sv
++++ b/rtl/dfm_error_report.sv
+@@ -14,8 +14,11 @@
+   output logic [BUF_ADDR_W-1:0] index
+ );
+ 
+-  logic acknowledge_sync;
+-  logic start;
++  logic                  acknowledge_sync;
++  logic                  busy;
++  logic                  start;
++  logic                  held;
++  logic [BUF_ADDR_W-1:0] held_index;
+ 
+   dfm_sync u_acknowledge_sync (
+     .clk (clk),
+@@ -23,8 +26,10 @@
+     .q   (acknowledge_sync)
+   );
+ 
+-  // A new report starts only when the last one has returned to idle
+-  assign start = error && !request && !acknowledge_sync && !reset;
++  // A report is in progress from the rise of its request until its
++  // acknowledge has fallen again
++  assign busy  = request || acknowledge_sync;
++  assign start = (error || held) && !busy && !reset;
+ 
+   always_ff @(posedge clk) begin
+     if (reset) begin
+@@ -36,14 +41,34 @@
+     end
+   end
+ 
++  // Held error
++  // The first error that arrives during a report waits for the handshake to
++  // return to idle. An error that arrives as the held one starts its report
++  // is held in its place.
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      held <= 1'b0;
++    end else if (busy) begin
++      held <= held || error;
++    end else begin
++      held <= held && error;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (error && (busy != held)) begin
++      held_index <= error_index;
++    end
++  end
++
+   // The ring domain reads the index while its copy of the request is high,
+-  // which can outlast a core reset, so the index has no reset and changes
+-  // only when a report starts. After a core reset no parity error can occur
+-  // for 37 clk cycles, longer than the request takes to clear the ring's
+-  // synchronizer.
++  // which can outlast a core reset, so the index registers have no reset and
++  // the index changes only when a report starts. After a core reset no
++  // parity error can occur for 37 clk cycles, longer than the request takes
++  // to clear the ring's synchronizer.
+   always_ff @(posedge clk) begin
+     if (start) begin
+-      index <= error_index;
++      index <= held ? held_index : error_index;
+     end
+   end
+ 
 diff -ruN a/rtl/dfm_result_buffer.sv b/rtl/dfm_result_buffer.sv
 --- a/rtl/dfm_result_buffer.sv
 +++ b/rtl/dfm_result_buffer.sv
@@ -98,8 +169,12 @@ diff -ruN a/rtl/dfm_result_buffer.sv b/rtl/dfm_result_buffer.sv
 diff -ruN a/tb/dfm_tb.sv b/tb/dfm_tb.sv
 --- a/tb/dfm_tb.sv
 +++ b/tb/dfm_tb.sv
-@@ -15,6 +15,8 @@
+@@ -13,11 +13,16 @@
+   localparam int          VECTOR_BITS     = 404;
+   localparam int          VECTOR_SLOTS    = 8192;
    localparam int          PORT_LATENCY    = 31;
++  localparam int          OPERAND_READ    = 2;
++  localparam int          RESULT_READ     = PORT_LATENCY - 1;
    localparam int          READY_EDGE      = 35;
    localparam int          BUFFER_ENTRIES  = 128;
 +  localparam int          CAPACITY        = 2 * BUFFER_ENTRIES + 3;
@@ -107,7 +182,11 @@ diff -ruN a/tb/dfm_tb.sv b/tb/dfm_tb.sv
    localparam real         RING_PERIOD_NS  = 5.0;
    localparam real         RING_PHASE_NS   = 1.37;
    localparam int          SETTLE_EDGES    = 24;
-@@ -196,6 +198,7 @@
++  localparam int          CLEAR_READS     = 16;
+   localparam real         WATCHDOG_NS     = 40000.0;
+ 
+   localparam logic [7:0]  ADDRESS_ID      = 8'h00;
+@@ -196,6 +201,7 @@
    int          valid_percent;
    int          ready_percent;
    bit          hold_results;
@@ -115,7 +194,7 @@ diff -ruN a/tb/dfm_tb.sv b/tb/dfm_tb.sv
    bit          expect_ready_always;
    logic [31:0] core_random;
    logic [31:0] ready_random;
-@@ -219,6 +222,7 @@
+@@ -219,6 +225,7 @@
    bit          sampled_res_valid;
    bit          sampled_op_valid;
    bit          sampled_op_ready;
@@ -123,7 +202,7 @@ diff -ruN a/tb/dfm_tb.sv b/tb/dfm_tb.sv
  
    always @(negedge clk) begin : operand_driver
      logic [31:0] filler;
-@@ -241,7 +245,10 @@
+@@ -241,7 +248,10 @@
          op_tag   = filler[15:8];
        end
      end
@@ -135,7 +214,7 @@ diff -ruN a/tb/dfm_tb.sv b/tb/dfm_tb.sv
    end
  
    always @(negedge rst_n) begin : core_reset_entry
-@@ -296,6 +303,19 @@
+@@ -296,6 +306,19 @@
        end
      end
  
@@ -155,7 +234,7 @@ diff -ruN a/tb/dfm_tb.sv b/tb/dfm_tb.sv
      // result port
      sampled_op_valid  = op_valid;
      sampled_op_ready  = op_ready;
-@@ -539,6 +559,56 @@
+@@ -539,6 +562,56 @@
      hold_results = 1'b0;
    endtask
  
@@ -212,7 +291,287 @@ diff -ruN a/tb/dfm_tb.sv b/tb/dfm_tb.sv
    // ===========================================================================
    // Ring sequencing
    // ===========================================================================
-@@ -1146,6 +1216,84 @@
+@@ -1131,6 +1204,279 @@
+     drain(400);
+   endtask
+ 
++  // $realtime goes through a real variable, because Verilator 5.046 rounds
++  // it to whole ns inside a cast
++  function automatic longint time_ps();
++    real now;
++    now = $realtime;
++    return longint'(now * 1000.0);
++  endfunction
++
++  // Waits for a ring edge whose first clk edge after it comes phase_low to
++  // phase_high ps later. The ring edge clear_edges after it must not meet a
++  // clk edge, so that the edges before and after the clear are known.
++  task automatic wait_ring_phase(input longint phase_low, input longint phase_high,
++                                 input int clear_edges, output longint start_ps,
++                                 output longint first_ps, output int first_edge);
++    longint period;
++    longint ring_period;
++    longint phase;
++    bit     found;
++    int     waited;
++    period      = longint'((clock_low_ns + clock_high_ns) * 1000.0);
++    ring_period = longint'(RING_PERIOD_NS * 1000.0);
++    found       = 1'b0;
++    waited      = 0;
++    while (!found) begin
++      if (waited == 60)
++        fail($sformatf("no clk edge %0d to %0d ps after a ring edge in %0d ring cycles",
++                       phase_low, phase_high, waited));
++      @(ring_done);
++      start_ps = time_ps();
++      @(monitor_done);
++      first_ps   = time_ps();
++      first_edge = edge_count;
++      phase      = first_ps - start_ps;
++      found      = phase > 0 && phase >= phase_low && phase <= phase_high
++                   && (clear_edges * ring_period - phase) % period != 0;
++      waited     = waited + 1;
++    end
++  endtask
++
++  // One injected error, accepted at the second clk edge after a ring edge of
++  // the given phase. lag is the ring edge of its record after that edge.
++  task automatic time_report(input bit result_side, input longint phase_low,
++                             input longint phase_high, inout logic [31:0] held,
++                             output int lag, output longint phase);
++    localparam int READS = 24;
++    logic [31:0] error_bit;
++    logic [31:0] recorded;
++    logic [31:0] value;
++    logic [47:0] request;
++    longint      start_ps;
++    longint      first_ps;
++    int          first_edge;
++    int          transfer_edge;
++
++    error_bit = result_side ? RBERR : OBERR;
++    wait_ring_phase(phase_low, phase_high, 0, start_ps, first_ps, first_edge);
++    phase = first_ps - start_ps;
++    ring_responses.delete();
++    repeat (READS) begin
++      request = packet(0, 0, 0, ADDRESS_STATUS, garbage());
++      ring_push(request, answer(request, 32'h0), HEADER_MASK);
++    end
++    vector_end = next_vector + 1;
++    wait_transfer(8, transfer_edge);
++    if (transfer_edge != first_edge + 1)
++      fail($sformatf("operand accepted at edge %0d, expected %0d", transfer_edge, first_edge + 1));
++    recorded = error_bit | (result_side ? FIRSTBUF : 32'h0) | last_transfer_entry << 8;
++    ring_wait(READS);
++
++    // a read at ring edge i + 1 returns STATUS after edge i
++    lag = -1;
++    for (int i = 0; i < READS; i++) begin
++      value = ring_responses[i][31:0];
++      if (lag < 0 && value !== held)
++        lag = i;
++      if (value !== (lag < 0 ? held : recorded))
++        fail($sformatf("STATUS %h after an error, expected %h or %h", value, held, recorded));
++    end
++    if (lag < 0)
++      fail($sformatf("error not recorded within %0d ring cycles", READS));
++    ring_write(ADDRESS_STATUS, error_bit, recorded & ~error_bit);
++    held = recorded & ~error_bit;
++  endtask
++
++  // Error A, a W1C of its sticky bit clear_edges ring edges after A is
++  // recorded, and error B failing read_edges clk edges after the W1C edge.
++  // B must set the bit again and load FIRSTIDX.
++  task automatic clear_then_error(input bit result_side, input int clear_edges,
++                                  input int read_edges, input int lag,
++                                  input longint phase_low, input longint phase_high,
++                                  inout logic [31:0] held, inout int fastest, inout int slowest,
++                                  inout int lost);
++    logic [31:0] error_bit;
++    logic [31:0] buffer_bit;
++    int          read_edge;
++    string       name;
++    string       trial;
++    logic [47:0] request;
++    longint      start_ps;
++    longint      first_ps;
++    longint      clear_ps;
++    int          first_edge;
++    int          clear_index;
++    int          second_edge;
++    int          transfer_edge;
++    int          first_entry;
++    int          second_entry;
++    logic [31:0] first_record;
++    logic [31:0] cleared;
++    logic [31:0] second_record;
++    logic [31:0] value;
++    int          record;
++
++    error_bit  = result_side ? RBERR : OBERR;
++    buffer_bit = result_side ? FIRSTBUF : 32'h0;
++    read_edge  = result_side ? RESULT_READ : OPERAND_READ;
++    name       = result_side ? "result-buffer" : "operand-buffer";
++
++    // a read in every ring cycle, the W1C in place of one
++    wait_ring_phase(phase_low, phase_high, lag + clear_edges, start_ps, first_ps, first_edge);
++    clear_index = lag + clear_edges - 1;
++    ring_responses.delete();
++    for (int i = 0; i < clear_index + 1 + CLEAR_READS; i++) begin
++      if (i == clear_index)
++        request = packet(0, 1, 0, ADDRESS_STATUS, error_bit);
++      else
++        request = packet(0, 0, 0, ADDRESS_STATUS, garbage());
++      ring_push(request, answer(request, 32'h0), HEADER_MASK);
++    end
++
++    // clk edges counted from the first after the reference ring edge
++    clear_ps    = start_ps + (lag + clear_edges) * longint'(RING_PERIOD_NS * 1000.0);
++    second_edge = int'((clear_ps - first_ps) / longint'((clock_low_ns + clock_high_ns) * 1000.0))
++                  + 1 + read_edges - read_edge;
++    if (second_edge < 3)
++      fail($sformatf("second operand due at clk edge %0d after the reference, before the first",
++                     second_edge));
++
++    // A at the second clk edge, B at second_edge
++    vector_end = next_vector + 1;
++    wait_transfer(8, transfer_edge);
++    if (transfer_edge != first_edge + 1)
++      fail($sformatf("operand accepted at edge %0d, expected %0d", transfer_edge, first_edge + 1));
++    first_entry = last_transfer_entry;
++    wait_edges(second_edge - 3);
++    vector_end = next_vector + 1;
++    wait_transfer(8, transfer_edge);
++    if (transfer_edge != first_edge + second_edge - 1)
++      fail($sformatf("operand accepted at edge %0d, expected %0d", transfer_edge,
++                     first_edge + second_edge - 1));
++    second_entry = last_transfer_entry;
++    ring_wait(clear_index + 1 + CLEAR_READS);
++
++    first_record  = error_bit | buffer_bit | first_entry << 8;
++    cleared       = first_record & ~error_bit;
++    second_record = error_bit | buffer_bit | second_entry << 8;
++    trial = $sformatf("%s error of entry %0d read %0d clk edges after a W1C %0d ring edges after the error of entry %0d",
++                      name, second_entry, read_edges, clear_edges, first_entry);
++
++    // A recorded at the calibrated edge and cleared
++    for (int i = 0; i < clear_index; i++) begin
++      value = ring_responses[i][31:0];
++      if (value !== (i < lag ? held : first_record))
++        fail($sformatf("%s: STATUS %h after ring edge %0d of the trial, expected %h", trial, value,
++                       i, i < lag ? held : first_record));
++    end
++    value = ring_responses[clear_index][31:0];
++    if (value !== cleared)
++      fail($sformatf("%s: W1C answered %h, expected %h", trial, value, cleared));
++
++    // B recorded after the W1C
++    record = -1;
++    for (int i = 1; i <= CLEAR_READS; i++) begin
++      value = ring_responses[clear_index + i][31:0];
++      if (record < 0 && value !== cleared)
++        record = i - 1;
++      if (value !== (record < 0 ? cleared : second_record))
++        fail($sformatf("%s: STATUS %h %0d ring edges after the W1C, expected %h", trial, value,
++                       i - 1, record < 0 ? cleared : second_record));
++    end
++    if (record < 0) begin
++      $display("lost: %s, STATUS %h in all %0d reads after the W1C, expected %h", trial, cleared,
++               CLEAR_READS, second_record);
++      lost = lost + 1;
++    end else begin
++      fastest = record < fastest ? record : fastest;
++      slowest = record > slowest ? record : slowest;
++    end
++
++    held = record < 0 ? cleared : second_record & ~error_bit;
++    ring_write(ADDRESS_STATUS, error_bit, held);
++    drain(200);
++  endtask
++
++  // Every clear delay of 1 to 3 ring edges and read delay of 1 to 5 clk edges,
++  // with A at four phases against ring_clk, a quarter of a clk period apart.
++  // Within a window A's record edge is known in advance. Two calibration errors
++  // at the ends of the window give that edge, and if they differ the window
++  // moves next to the one whose edge it then shares.
++  task automatic sweep_clear_then_error(input bit result_side, inout logic [31:0] held,
++                                        output int lost);
++    string  name;
++    longint period;
++    longint base;
++    int     early_lag;
++    int     late_lag;
++    longint early_phase;
++    longint late_phase;
++    int     lag;
++    longint phase_low;
++    longint phase_high;
++    int     fastest;
++    int     slowest;
++    int     lost_before;
++
++    name   = result_side ? "result-buffer" : "operand-buffer";
++    period = longint'((clock_low_ns + clock_high_ns) * 1000.0);
++    lost   = 0;
++    write_ctrl(CTRL_RESET | (result_side ? RBINJ : OBINJ));
++    for (int window = 0; window < 4; window++) begin
++      base = window * period / 4;
++      time_report(result_side, base + 1, base + 50, held, early_lag, early_phase);
++      time_report(result_side, base + 100, base + 150, held, late_lag, late_phase);
++      if (late_lag == early_lag) begin
++        lag        = early_lag;
++        phase_low  = early_phase;
++        phase_high = late_phase;
++      end else if (late_lag == early_lag + 1 && early_phase > 110) begin
++        lag        = early_lag;
++        phase_low  = early_phase - 100;
++        phase_high = early_phase - 10;
++      end else if (late_lag == early_lag + 1) begin
++        lag        = late_lag;
++        phase_low  = late_phase + 10;
++        phase_high = late_phase + 100;
++      end else begin
++        fail($sformatf("error recorded %0d ring edges after a clk edge %0d ps behind ring_clk, %0d after one %0d ps behind",
++                       early_lag, early_phase, late_lag, late_phase));
++      end
++
++      fastest     = CLEAR_READS;
++      slowest     = 0;
++      lost_before = lost;
++      for (int clear_edges = 1; clear_edges <= 3; clear_edges++)
++        for (int read_edges = 1; read_edges <= 5; read_edges++)
++          clear_then_error(result_side, clear_edges, read_edges, lag, phase_low, phase_high,
++                           held, fastest, slowest, lost);
++      if (lost - lost_before == 15)
++        $display("clear then error: %s, A %0d to %0d ps after ring_clk, recorded at ring edge %0d, no B recorded",
++                 name, phase_low + period, phase_high + period, lag);
++      else
++        $display("clear then error: %s, A %0d to %0d ps after ring_clk, recorded at ring edge %0d, %0d of 15 B recorded %0d to %0d ring edges after the W1C",
++                 name, phase_low + period, phase_high + period, lag, 15 - lost + lost_before,
++                 fastest, slowest);
++    end
++    write_ctrl(CTRL_RESET);
++  endtask
++
++  task automatic test_parity_clear();
++    logic [31:0] held;
++    int          operand_lost;
++    int          result_lost;
++    held = 32'h0;
++    drive_vectors(0, 0, 100, 100);
++    sweep_clear_then_error(1'b0, held, operand_lost);
++    sweep_clear_then_error(1'b1, held, result_lost);
++    ring_check(ADDRESS_STATUS, held);
++    drain(400);
++    if (operand_lost != 0 || result_lost != 0)
++      fail($sformatf("error after a W1C of its sticky bit lost in %0d operand-buffer and %0d result-buffer trials of 60",
++                     operand_lost, result_lost));
++  endtask
++
+   task automatic test_gate_override();
+     write_ctrl(CTRL_RESET | GATEOVR);
+     ring_check(ADDRESS_CTRL, CTRL_RESET | GATEOVR);
+@@ -1146,6 +1492,84 @@
      ring_check(ADDRESS_CTRL, CTRL_RESET | GATEOVR);
    endtask
  
@@ -297,7 +656,7 @@ diff -ruN a/tb/dfm_tb.sv b/tb/dfm_tb.sv
    task automatic test_workload();
      real throughput;
      int  span;
-@@ -1221,6 +1369,7 @@
+@@ -1221,6 +1645,7 @@
      sampled_res_valid   = 1'b0;
      sampled_op_valid    = 1'b0;
      sampled_op_ready    = 1'b0;
@@ -305,23 +664,24 @@ diff -ruN a/tb/dfm_tb.sv b/tb/dfm_tb.sv
      ring_edge_count     = 0;
      ring_output_known   = 1'b0;
      ring_presented      = '0;
-@@ -1238,7 +1387,8 @@
+@@ -1238,7 +1663,8 @@
      case (test_name)
        "special":  vector_file = "tests/cases/special.hex";
        "workload": vector_file = "tests/cases/workload.hex";
 -      "random", "backpressure", "core_reset", "ring_reset", "parity", "gate_override":
 +      "random", "backpressure", "core_reset", "ring_reset", "parity", "gate_override",
-+      "spill", "spill_reset", "full_gate_override":
++      "spill", "spill_reset", "full_gate_override", "parity_clear":
                    vector_file = "tests/cases/random.hex";
        default: begin
          vector_file = "";
-@@ -1274,6 +1424,9 @@
+@@ -1274,6 +1700,10 @@
        "parity":        test_parity();
        "gate_override": test_gate_override();
        "workload":      test_workload();
 +      "spill":         test_spill();
 +      "spill_reset":   test_spill_reset();
 +      "full_gate_override": test_full_gate_override();
++      "parity_clear":  test_parity_clear();
        default:         fail("no such test");
      endcase
  
@@ -334,7 +694,7 @@ diff -ruN a/tb/run.sh b/tb/run.sh
  
 -TESTS_ALL="special random backpressure core_reset ring_reset parity gate_override workload tile_gates feeder_gates"
 +TESTS_ALL="special random backpressure core_reset ring_reset parity gate_override workload spill spill_reset
-+           full_gate_override tile_gates feeder_gates"
++           full_gate_override parity_clear tile_gates feeder_gates"
  TESTS="${*:-$TESTS_ALL}"
  PERIOD_NS=0.943
  THREADS="${THREADS:-2}"
@@ -483,7 +843,7 @@ diff -ruN a/tests/unit.mk b/tests/unit.mk
 +UNIT_TESTS := $(addprefix test-,$(UNIT_NAMES)) test-unit-spill-gate
  
 -.PHONY: unit test-unit $(UNIT_NAMES) $(UNIT_TESTS) test-sram-volatile
-+.PHONY: unit test-unit $(UNIT_NAMES) $(UNIT_TESTS) test-sram-volatile test-bench-port
++.PHONY: unit test-unit $(UNIT_NAMES) $(UNIT_TESTS) test-sram-volatile test-bench-port test-bench-report
  
  # Each bench runs at the package's PP_PER_TILE, with a fixed seed and a time
  # limit. A bench that cannot build, crashes or runs out of time fails.
@@ -508,7 +868,7 @@ diff -ruN a/tests/unit.mk b/tests/unit.mk
  # A STATUS clear wins over an error recorded in the same ring_clk cycle
  test-unit-ring:
  	rm -rf $(UNIT_BAD)/ring && mkdir -p $(UNIT_BAD)/ring
-@@ -138,19 +152,41 @@
+@@ -138,19 +152,57 @@
  # -----------------------------------------------------------------------------
  # Release 1.0's result buffer on the volatile SRAM model
  # -----------------------------------------------------------------------------
@@ -561,3 +921,19 @@ diff -ruN a/tests/unit.mk b/tests/unit.mk
 +	$(call bench_case,operand_credit_short,dfm_operand_buffer.sv,full_gate_override)
 +	grep '^full_gate_override  *FAIL .* 258 operand pairs accepted with res_ready low, expected 259' \
 +	  $(UNIT_BAD)/operand_credit_short.log
++
++# -----------------------------------------------------------------------------
++# Release 1.0's parity report in the top-level bench
++# -----------------------------------------------------------------------------
++# Release 1.0's report drops an error that arrives while a report of its
++# buffer is in progress, so an error just after a W1C is never recorded.
++test-bench-report:
++	test -f "$(RELEASE_RTL)/dfm_error_report.sv" || { echo "RELEASE_RTL must name release 1.0's rtl folder"; exit 1; }
++	! grep -q held $(RELEASE_RTL)/dfm_error_report.sv
++	rm -rf $(UNIT_BAD)/report_release && mkdir -p $(UNIT_BAD)/report_release && cp -r rtl $(UNIT_BAD)/report_release/
++	cp $(RELEASE_RTL)/dfm_error_report.sv $(UNIT_BAD)/report_release/rtl/
++	! THREADS=4 RTL=$(UNIT_BAD)/report_release/rtl BUILD=$(UNIT_BAD)/report_release/bench timeout 1200 \
++	  bash tb/run.sh parity_clear > $(UNIT_BAD)/report_release.log 2>&1
++	grep '^build dfm_tb: [0-9.]* s' $(UNIT_BAD)/report_release.log
++	grep '^parity_clear  *FAIL .*BENCH FAIL parity_clear: error after a W1C of its sticky bit lost' \
++	  $(UNIT_BAD)/report_release.log

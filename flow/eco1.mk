@@ -1,5 +1,5 @@
 # =============================================================================
-# eco1.mk : ECO 1 on the routed top, spill register of the result buffer
+# eco1.mk : ECO 1 on the routed top, spill register and held errors
 # =============================================================================
 
 .PHONY: eco1-source eco1-unit test-eco1-bench eco1-synth eco1 eco1-gds eco1-abstract eco1-scan-shift test-eco1-scan-shift \
@@ -34,12 +34,12 @@ $(ECO1_DESIGN): $(ECO1_INPUTS) tools/eco_design.py
 	python3 tools/eco_design.py $(ECO1_SOURCE)/design.json $(ECO1_SOURCE) > $@
 
 # The copy's unit benches and their bad inputs, and the top bench's new
-# checks seen failing on their bad copies
+# checks seen failing on their bad copies and on release 1.0's report
 eco1-unit: $(ECO1_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO1_SOURCE) unit test-unit
 
 test-eco1-bench: $(ECO1_DESIGN)
-	$(MAKE) --no-print-directory -C $(ECO1_SOURCE) test-bench-port
+	$(MAKE) --no-print-directory -C $(ECO1_SOURCE) test-bench-port test-bench-report RELEASE_RTL=$(CURDIR)/rtl
 
 eco1-synth: $(ECO1_SOURCE)/synth.v
 
@@ -55,7 +55,8 @@ $(ECO1_SOURCE)/synth.v: $(ECO1_DESIGN) flow/synth/synth.tcl flow/lib/libraries.t
 # -----------------------------------------------------------------------------
 # The change is made, repaired on estimated wires and routed in change/.
 # Its extracted wires then show what the estimate missed, and a second
-# repair and routing, confined to the change, end in the ECO's folder.
+# repair, confined to the change, and a second routing where the repair
+# changed anything end in the ECO's folder.
 ECO1_CHANGE := $(ECO1)/change
 ECO1_ENV    := $(ECO1_ENV) CHANGE_DIR=$(CURDIR)/$(ECO1_CHANGE)
 
@@ -81,8 +82,13 @@ $(ECO1)/eco_groute.odb: $(ECO1_CHANGE)/eco.odb $(ECO1_CHANGE)/route.spef $(ECO1_
                         flow/dfm_eco1/eco.tcl flow/lib/eco.tcl $(TOP_FLOW)
 	$(ECO1_ENV) STEP=repair $(call run,$(OPENROAD) flow/dfm_eco1/eco.tcl,$(ECO1)/repair.log)
 
+# A repair that changed nothing marks it, and the first routing stands
 $(ECO1)/eco.odb: $(ECO1)/eco_groute.odb flow/dfm/route.tcl $(TOP_FLOW)
-	$(call route_rounds,$(ECO1_ENV),$(ECO1),flow/dfm/route.tcl)
+	if [ -e $(ECO1)/repair.unchanged ]; then \
+	  cp $(ECO1_CHANGE)/eco.odb $@; echo "repair changed nothing: first routing kept"; \
+	else \
+	  $(call route_rounds,$(ECO1_ENV),$(ECO1),flow/dfm/route.tcl); \
+	fi
 
 $(ECO1)/scan.chains: $(ECO1_CHANGE)/scan.chains
 	cp $< $@
