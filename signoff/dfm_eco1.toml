@@ -24,21 +24,24 @@ model = ["tb/models/fakeregfile_128x64_volatile.sv", "tb/models/fakeregfile_128x
 # start cells, places and sinks. The change adds the spill bank to the
 # tree: its clock gate, the 21 buffers that repeat the skid bank's subtree
 # (its 12 load cells are no part of the tree), and the 140 spill flops as
-# its sinks.
+# its sinks. The 16 flops of the two reports' held errors are sinks of
+# their request flops' leaves.
 [frozen]
 start  = "build/dfm/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_result_buffer.u_spill_gate.u_icg", "clkbuf_*_u_result_buffer.spill_clk", "u_result_buffer.spill_word*"]
-reason = "the spill bank's clock gate, its subtree repeating the skid bank's, and the spill flops are what ECO 1 adds to the clock tree; no start cell of the tree changes"
+except = ["u_result_buffer.u_spill_gate.u_icg", "clkbuf_*_u_result_buffer.spill_clk", "u_result_buffer.spill_word*",
+          "u_ob_report.held*", "u_rb_report.held*"]
+reason = "the spill bank's clock gate, its subtree repeating the skid bank's, the spill flops and the held-error flops of the two parity reports are what ECO 1 adds to the clock tree; no start cell of the tree changes"
 
 # Targets of the ECO, from the size of the change: 140 spill flops, their
 # output inverters and slot-3 selects (420 cells), four control and gate
-# cells, 33 clock buffers and load cells repeating the skid bank's tree,
-# 457 in all, with 10% for repair; no start cell moves; 608 nets created or
-# reconnected, with 15% for repair and the router's local rip-up.
+# cells, 33 clock buffers and load cells repeating the skid bank's tree, and
+# 38 cells of each report's held error, 533 in all, with 10% for repair; no
+# start cell moves; 711 nets created or reconnected, with 15% for repair
+# and the router's local rip-up.
 [[goal]]
 figure = "cells_added"
-max    = 500
+max    = 585
 
 [[goal]]
 figure = "cells_moved"
@@ -46,7 +49,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 700
+max    = 820
 
 # Text views of release 1.1 for chip integration, committed from a make
 # signoff run and written again by make handoff

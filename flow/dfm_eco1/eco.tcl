@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl : ECO 1, spill register of the result buffer
+# eco.tcl : ECO 1, spill register and held parity errors
 # =============================================================================
 
 source $::env(FLOW_DIR)/dfm/setup.tcl
@@ -171,6 +171,38 @@ proc reached_flops {iterm} {
     set front $next
   }
   return [lsort -unique $found]
+}
+
+# The net that cells of a report read, found from a named net through the
+# buffers that repair put on it, with those cells' names and pins
+proc report_input {name report} {
+  set start [[ord::get_db_block] findNet $name]
+  if {$start eq "NULL"} {
+    error "net $name not found"
+  }
+  set front [list $start]
+  for {set depth 0} {$depth < 8 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach net $front {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[string match "$report/*" [$inst getName]]} {
+          lappend loads [list [$inst getName] [[$load getMTerm] getName]]
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [pin_net $inst Y]
+        }
+      }
+      if {[llength $loads] > 0} {
+        return [list $net $loads]
+      }
+    }
+    set front $next
+  }
+  error "no cell of $report reads $name or a buffered copy of it"
 }
 
 # -----------------------------------------------------------------------------
@@ -412,6 +444,160 @@ if {$step eq "netlist"} {
     puts [format "chain %d: %d spill flops before %s, detour %.1f um" $chain [llength $order] [$next getName] \
       [expr {double($cost) / [$block getDbUnitsPerMicron]}]]
   }
+
+  # -----------------------------------------------------------------------------
+  # Held error of each parity report
+  # -----------------------------------------------------------------------------
+  # An error that arrives while a report is in progress is held with its
+  # index. The report's own start and index logic then takes the error or
+  # the held one: its loads of the error and index nets move onto
+  # error_or_held and report_index.
+  set tile0 [find_inst u_tile0]
+  set report_inputs [dict create \
+    u_ob_report [concat [list ob_error] [lmap index {0 1 2 3 4 5 6} {bit ob_error_index $index}]] \
+    u_rb_report [lmap index {1 2 3 4 5 6 7 8} {[pin_net $tile0 "pass_west_out\[$index\]"] getName}]]
+  set and_cell  AND2x2_ASAP7_75t_L
+  set or2_cell  OR2x2_ASAP7_75t_L
+  set nand_cell NAND2x1_ASAP7_75t_L
+  set nor_cell  NOR2x1_ASAP7_75t_L
+  set xor_cell  XOR2x1_ASAP7_75t_L
+  set maj_cell  MAJx2_ASAP7_75t_L
+  set held_flops {}
+  foreach report {u_ob_report u_rb_report} {
+    set inputs [lmap name [dict get $report_inputs $report] {report_input $name $report}]
+    lassign [lindex $inputs 0] error error_loads
+    set index_loads [lrange $inputs 1 end]
+    set request_flop [find_inst "$report/request\$_SDFFE_PP0P_"]
+    set acknowledge_flop [find_inst "$report/u_acknowledge_sync/q\$_DFF_P_"]
+    set reset [lindex [report_input west_reset $report] 0]
+    set here [$request_flop getLocation]
+
+    # Busy from the request to the acknowledge's fall
+    set busy [add_net $report/busy]
+    set cell [add_inst $nand_cell $report/busy_nand $here]
+    connect $cell A [pin_net $request_flop QN]
+    connect $cell B [pin_net $acknowledge_flop QN]
+    connect $cell Y $busy
+
+    # Held flag: the majority of busy, held and error, cleared by the reset
+    set held_flop [add_inst $flop_cell "$report/held\$_SDFF_PP0_" $here]
+    set held   [add_net $report/held]
+    set held_n [add_net $report/held_n]
+    connect $held_flop QN $held_n
+    connect $held_flop SE [pin_net $request_flop SE]
+    set cell [add_inst $inv_cell $report/held_inv $here]
+    connect $cell A $held_n
+    connect $cell Y $held
+    set vote   [add_net $report/held_vote]
+    set vote_n [add_net $report/held_vote_n]
+    set next   [add_net $report/held_next]
+    set cell [add_inst $maj_cell $report/held_vote_maj $here]
+    connect $cell A $busy
+    connect $cell B $held
+    connect $cell C $error
+    connect $cell Y $vote
+    set cell [add_inst $inv_cell $report/held_vote_inv $here]
+    connect $cell A $vote
+    connect $cell Y $vote_n
+    set cell [add_inst $nor_cell $report/held_next_nor $here]
+    connect $cell A $vote_n
+    connect $cell B $reset
+    connect $cell Y $next
+    connect $held_flop D $next
+
+    # The held index loads when an error comes while busy with none held,
+    # or while idle with one held
+    set differs [add_net $report/held_load_term]
+    set load    [add_net $report/held_load]
+    set load_n  [add_net $report/held_load_n]
+    set cell [add_inst $xor_cell $report/held_load_xor $here]
+    connect $cell A $busy
+    connect $cell B $held
+    connect $cell Y $differs
+    set cell [add_inst $and_cell $report/held_load_and $here]
+    connect $cell A $error
+    connect $cell B $differs
+    connect $cell Y $load
+    set cell [add_inst $inv_cell $report/held_load_inv $here]
+    connect $cell A $load
+    connect $cell Y $load_n
+
+    # The report starts on an error or a held one
+    set either [add_net $report/error_or_held]
+    set cell [add_inst $or2_cell $report/error_or_held_or $here]
+    connect $cell A $error
+    connect $cell B $held
+    connect $cell Y $either
+    foreach entry $error_loads {
+      lassign $entry name pin
+      connect [find_inst $name] $pin $either
+    }
+
+    # Held index bits, and the index that the report takes
+    set flops [list $held_flop]
+    for {set index 0} {$index < 7} {incr index} {
+      lassign [lindex $index_loads $index] input loads
+      set stored   [add_net [bit $report/held_index $index]]
+      set stored_n [add_net [bit $report/held_index_n $index]]
+      set feed     [add_net [bit $report/held_index_next $index]]
+      set taken    [add_net [bit $report/report_index $index]]
+      foreach entry $loads {
+        lassign $entry name pin
+        connect [find_inst $name] $pin $taken
+      }
+      set flop [add_inst $flop_cell [bit $report/held_index $index {$_DFFE_PP_}] $here]
+      connect $flop D  $feed
+      connect $flop QN $stored_n
+      connect $flop SE [pin_net $request_flop SE]
+      set cell [add_inst $inv_cell [bit $report/held_index_inv $index] $here]
+      connect $cell A $stored_n
+      connect $cell Y $stored
+      set cell [add_inst $mux_cell [bit $report/held_index_mux $index] $here]
+      connect $cell A1 $load
+      connect $cell A2 $input
+      connect $cell B1 $load_n
+      connect $cell B2 $stored
+      connect $cell Y  $feed
+      set cell [add_inst $mux_cell [bit $report/report_index_mux $index] $here]
+      connect $cell A1 $held
+      connect $cell A2 $stored
+      connect $cell B1 $held_n
+      connect $cell B2 $input
+      connect $cell Y  $taken
+      lappend flops $flop
+    }
+
+    # Clock from the request flop's leaf, scan ahead of the request flop
+    foreach flop $flops {
+      connect $flop CLK [pin_net $request_flop CLK]
+    }
+    set request_name [$request_flop getName]
+    set found {}
+    dict for {chain entry} $chains {
+      set position [lsearch -exact [lindex $entry 1] $request_name]
+      if {$position >= 0} {
+        set found [list $chain $position]
+      }
+    }
+    if {$found eq ""} {
+      error "$request_name is on no scan chain"
+    }
+    lassign $found chain position
+    connect [lindex $flops 0] SI [pin_net $request_flop SI]
+    for {set index 1} {$index < [llength $flops]} {incr index} {
+      connect [lindex $flops $index] SI [pin_net [lindex $flops [expr {$index - 1}]] QN]
+    }
+    connect $request_flop SI [pin_net [lindex $flops end] QN]
+    lassign [dict get $chains $chain] length members
+    set members [linsert $members $position {*}[lmap flop $flops {$flop getName}]]
+    dict set chains $chain [list [expr {$length + [llength $flops]}] $members]
+    set moved [llength $error_loads]
+    foreach entry $index_loads {
+      incr moved [llength [lindex $entry 1]]
+    }
+    puts [format "chain %d: %d %s flops before %s, %d loads moved" $chain [llength $flops] $report \
+      $request_name $moved]
+  }
   write_chains $chains $build_dir/scan.chains
 
   # -----------------------------------------------------------------------------
@@ -563,6 +749,13 @@ proc hold_outside_change {change_dir} {
   figure eco_free_nets  [dict size $free_nets]
 }
 
+# Every standard cell but the fill, with its master and place
+proc standard_cells {} {
+  return [dict filter [cell_snapshot] script {name entry} {
+    expr {![string match FILLER* [lindex $entry 0]]}
+  }]
+}
+
 if {$step eq "repair"} {
   set change_dir $::env(CHANGE_DIR)
   set ::clock_tree_built 1
@@ -575,8 +768,19 @@ if {$step eq "repair"} {
   read_constraints $sdc_file
   free_scan_enable
 
+  set cells_before [standard_cells]
+  set nets_before  [net_snapshot]
   timing_eco $change_dir/route.spef $setup_margin $hold_margin [list hold_outside_change $change_dir]
   set block [ord::get_db_block]
+
+  # A repair that changed nothing leaves the first routing final, so the
+  # second routing is left out
+  set changed [expr {[llength [changed_nets $nets_before]] > 0 || [standard_cells] ne $cells_before}]
+  figure eco_repair_changed $changed
+  file delete $build_dir/repair.unchanged
+  if {!$changed} {
+    close [open $build_dir/repair.unchanged w]
+  }
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
