@@ -202,19 +202,31 @@ ci-place: $(TILE)/place_global.odb
 	$(TILE_ENV) $(call check_floorplan,dfm_tile,$<,) | grep -v '^\[INFO'
 	$(MAKE) --no-print-directory test-check-floorplan
 
-# Landing checks: the model, short unit benches with their bad inputs,
-# sign-off's quick groups of both tops (release 1.1's on the patched copy),
-# the placed tile, and the early constraint and tap checks of each level on
-# what CI built
+# Landing checks: the model, short unit benches with their bad inputs, the
+# placed tile, sign-off's function checks of the tile and both tops
+# (release 1.1's on the patched copy) side by side, and the early
+# constraint and tap checks of each level on what CI built
+CI_THREADS := 5
+ci_function = signoff run signoff/$(1).toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/ci/$(1)
+
+.PHONY: ci-function-tile ci-function-top ci-function-eco1
+
 ci: ci-place $(TOP)/synth.v
 	python3 model/check_model.py
 	$(MAKE) --no-print-directory unit test-unit
-	signoff run signoff/dfm_tile.toml -j $(THREADS) --only lock,design,bench --out build/ci/dfm_tile
-	signoff run signoff/dfm.toml -j $(THREADS) --only lock,design,bench,mutants --out build/ci/dfm
 	$(MAKE) --no-print-directory eco1-source
-	signoff run signoff/dfm_eco1.toml -j $(THREADS) --only lock,design,bench --out build/ci/dfm_eco1
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function-tile ci-function-top ci-function-eco1
 	signoff run signoff/dfm_tile.toml -j $(THREADS) --early $(TILE)/place_global.odb --out build/ci/dfm_tile.early
 	signoff run signoff/dfm.toml -j $(THREADS) --early $(TOP)/synth.v --out build/ci/dfm.early
+
+ci-function-tile:
+	$(call ci_function,dfm_tile)
+
+ci-function-top:
+	$(call ci_function,dfm)
+
+ci-function-eco1:
+	$(call ci_function,dfm_eco1)
 
 # -----------------------------------------------------------------------------
 # Clock tree, routing and final views
