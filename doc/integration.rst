@@ -55,6 +55,13 @@ The functional netlist is the netlist that sign-off's equivalence check
 proves against the final one with ``scan_en`` held at 0. In the top's, the
 tile and the SRAMs are black boxes, and in both ``scan_out`` is tied low.
 
+The SRAM's cell derates of section 10 stand in each SDC on the eight SRAM
+instances, so that a timer with the kit's ``fakeregfile_128x64`` library
+applies them. ``make handoff`` reads every SDC of the hand-off against its
+netlist with the kit's cell and SRAM libraries and the tile's hand-off
+Liberty, and fails on any message of the timer, such as a line that names
+no object or library of that set.
+
 1.2 Runs Behind the Figures
 ---------------------------
 

@@ -2,7 +2,7 @@
 # handoff.mk : hand-off views and the full sign-off run
 # =============================================================================
 
-.PHONY: top-abstract handoff views test-handoff signoff
+.PHONY: top-abstract handoff views test-handoff check-handoff-sdc signoff
 
 CORNER_NAMES := ss tt ff
 MODE_NAMES   := func shift
@@ -90,6 +90,19 @@ handoff: tile-abstract top-abstract $(TILE)/final.gds $(TOP)/final.gds $(TILE)/s
 	$(call handoff_views,dfm_eco1,views/eco1)
 	python3 tools/manifest.py write $(HANDOFF)
 	head -4 $(HANDOFF)/MANIFEST
+	$(MAKE) --no-print-directory check-handoff-sdc
+
+# Each hand-off SDC is read against the hand-off netlist with the kit's
+# libraries, the SRAM's own and the tile's hand-off Liberty, and fails on
+# any message of the timer. Arguments: netlist, design, extra Liberty, SDC.
+check_handoff_sdc = NETLIST=$(1) DESIGN=$(2) EXTRA_LIBERTY="$(3)" SDC_FILES="$(4)" \
+  sta -no_init -exit tools/check_handoff_sdc.tcl
+handoff_sdc_files = $(foreach mode,$(MODE_NAMES),$(HANDOFF)/$(1)/$(2)_$(mode).sdc)
+
+check-handoff-sdc:
+	$(call check_handoff_sdc,$(HANDOFF)/dfm_tile/dfm_tile.v,dfm_tile,,$(call handoff_sdc_files,dfm_tile,dfm_tile))
+	$(call check_handoff_sdc,$(HANDOFF)/dfm/dfm.v,dfm,$(HANDOFF)/dfm_tile/dfm_tile_ss.lib,$(call handoff_sdc_files,dfm,dfm))
+	$(call check_handoff_sdc,$(HANDOFF)/dfm_eco1/dfm.v,dfm,$(HANDOFF)/dfm_tile/dfm_tile_ss.lib,$(call handoff_sdc_files,dfm_eco1,dfm))
 
 # Copies the marked views of a hand-off that still matches its manifest
 views:
@@ -100,8 +113,10 @@ views:
 
 # Each hand-off check must fail on its bad input: the project's own
 # constraints, which source sign-off's helpers; a LEF whose first west pin
-# is moved 2 um into the block; a view changed after its manifest.
+# is moved 2 um into the block; a view changed after its manifest; an SDC
+# that sets the SRAM derate on a corner's run-time library.
 HANDOFF_BAD := build/handoff_bad
+HANDOFF_SDC_BROKEN := tests/cases/handoff_sdc_corner_library.sed
 
 test-handoff:
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views
@@ -117,6 +132,10 @@ test-handoff:
 	sed -i '2s/^VERSION .*/VERSION 5.7 ;/' $(HANDOFF_BAD)/views/dfm.lef
 	! python3 tools/manifest.py verify $(HANDOFF_BAD)/views > $(HANDOFF_BAD)/manifest.log 2>&1
 	grep 'differs from the manifest' $(HANDOFF_BAD)/manifest.log
+	sed -f $(HANDOFF_SDC_BROKEN) $(HANDOFF)/dfm/dfm_func.sdc > $(HANDOFF_BAD)/dfm_func.sdc
+	! $(call check_handoff_sdc,$(HANDOFF)/dfm/dfm.v,dfm,$(HANDOFF)/dfm_tile/dfm_tile_ss.lib,$(HANDOFF_BAD)/dfm_func.sdc) \
+	  > $(HANDOFF_BAD)/check_sdc.log 2>&1
+	grep "library 'fakeregfile_128x64_ss' not found" $(HANDOFF_BAD)/check_sdc.log
 	@echo "test-handoff: every hand-off check failed on its bad input"
 
 # -----------------------------------------------------------------------------
