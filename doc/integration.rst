@@ -611,13 +611,14 @@ and a ``/* */`` comment in Liberty. ``make handoff`` writes the same marked
 copies into ``build/handoff/views``, so a committed view equals the one
 that a rebuild of the same layout writes, and sign-off's check ``rebuilt``
 compares the two. The views of run e688d39 were equal to those of run
-5b45510. The committed views in ``views/`` now come from run 1d924f6
-(``make signoff`` at 8 threads on this machine with the scripts of commit
-1d924f6, which rebuilt release 1.0's layout with the same figures): its
-LEF and SDC equal those of run e688d39, and its Liberty views differ only
-in the clock tree paths and the area (section 3.1). The views of release
-1.1 in ``views/eco1/`` come from the same run and are compared in the same
-way by the ECO's sign-off configuration, ``signoff/dfm_eco1.toml``.
+5b45510. The committed views in ``views/`` now come from run d7041ab
+(both levels rebuilt by ``make`` at 8 threads on this machine, with the
+same figures as run e688d39). Their LEF equals that of run e688d39, their
+Liberty views differ only in the clock tree paths and the area (section
+3.1), and their SDC only in the SRAM derates, which stand on the SRAM
+instances (section 1.1). The views of release 1.1 in ``views/eco1/`` come
+from the same run and are compared in the same way by the ECO's sign-off
+configuration, ``signoff/dfm_eco1.toml``.
 
 The hand-off's own checks stop ``make handoff`` or ``make views`` on a
 fault, as listed below, and ``make test-handoff`` shows each of them
@@ -632,6 +633,9 @@ Check                        Fails on
                              supply pins or obstructions
 ``tools/manifest.py verify`` a file that is missing, unlisted or changed since
                              the manifest was written
+``tools/check_handoff_sdc``  any message of the timer while an SDC is read
+``.tcl``                     against the hand-off netlist, the kit's libraries
+                             and the tile's hand-off Liberty
 ============================ ==================================================
 
 13. Changes from Release 1.0
@@ -643,7 +647,7 @@ report (specification, sections 1.4, 1.5 and 7.2), and the table below
 gives what changes for integration.
 
 ========================== ============================ ===================================
-Item                       Release 1.0                  Release 1.1 (run 1d924f6)
+Item                       Release 1.0                  Release 1.1 (run d7041ab)
 ========================== ============================ ===================================
 views                      ``views/``, the same names   ``views/eco1/``: LEF ``dfm.lef``,
                                                         Liberty ``dfm_ss.lib``,
@@ -653,30 +657,31 @@ views                      ``views/``, the same names   ``views/eco1/``: LEF ``d
 pins                       section 2                    unchanged: same outline, pins
                                                         and pin order (sign-off
                                                         ``frozen``)
-cells added by ECO 1       none                         463: 140 spill flops with their
+cells added by ECO 1       none                         539: 140 spill flops with their
                                                         inverters and slot-3 selects, the
                                                         spill gate and its enable, 2
                                                         select drivers, 21 clock buffers
-                                                        and 12 load cells, 6 repair
+                                                        and 12 load cells, 38 cells of
+                                                        each report's held error, 6 repair
                                                         buffers; no cell moved
-setup at SS, result        +173.2 ps outputs, +11.7 ps  +147.3 ps outputs, +12.8 ps
-port                       ``res_ready`` (run e688d39   ``res_ready``
-                           values equal)
-hold at FF, result port    +50.1 ps outputs, +15.3 ps   +51.1 ps outputs, +16.4 ps
+setup at SS, result        +173.2 ps outputs, +11.7 ps  +146.4 ps outputs, +8.8 ps
+port                       ``res_ready``                ``res_ready``
+hold at FF, result port    +50.1 ps outputs, +15.3 ps   +51.5 ps outputs, +16.1 ps
                            ``res_ready``                ``res_ready``
 mean clock arrival at the  429.9 ps at SS               434.5 ps at SS
 port registers
-power, sustained workload  176.83 mW (section 4.2)      177.42 mW
+power, sustained workload  176.83 mW (section 4.2)      177.46 mW
 SRAM read data             held while ``ren_in`` is low used only in the cycle after
                                                         the read edge (section 10)
 parity error during a      discarded                    held and reported once the
 report of its buffer                                    handshake is idle (interface
                                                         specification, section 6.4)
-scan chains 4 to 6         318, 318 and 319 flops       364, 365 and 366 flops
+scan chains 4 to 6         318, 318 and 319 flops       364, 365 and 382 flops
 ========================== ============================ ===================================
 
 The slacks are those of the hand-off's timing reports of each release in
-run 1d924f6, the power is sign-off's, and the chain lengths come from the
-scan flush. The port budgets of section 6 count from the mean arrival at
-the port registers, which is 4.6 ps later at SS in release 1.1; its views
-carry the new arrivals.
+run d7041ab, which equal those of run e688d39 for release 1.0, the power
+is sign-off's, and the chain lengths come from the scan flush. The port
+budgets of section 6 count from the mean arrival at the port registers,
+which is 4.6 ps later at SS in release 1.1; its views carry the new
+arrivals.

@@ -107,18 +107,22 @@ $(ECO1)/final.gds: $(ECO1)/final.odb $(TILE)/final.gds flow/dfm/final.tcl
 	$(ECO1_ENV) TILE_GDS=$(CURDIR)/$(TILE)/final.gds STEP=gds \
 	$(call run,$(OPENROAD) flow/dfm/final.tcl,$(ECO1)/gds.log)
 
-# Pictures of the routed ECO top: the whole die, and its east end with the
-# result SRAMs, each with the cells that the change made or touched in red
+# Pictures of the routed ECO top: the whole die, its east end with the
+# result SRAMs and its west end with the parity reports, each with the cells
+# that the change made or touched in red
 ECO1_PICTURE = $(PYTHON_EXE) flow/picture.py --def $(ECO1)/final.def --mark $(ECO1_CHANGE)/eco_cells.txt \
   --lef $(KIT_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(TILE)/abstract/dfm_tile.lef
 
-eco1-pictures: $(ECO1)/final.png $(ECO1)/east.png
+eco1-pictures: $(ECO1)/final.png $(ECO1)/east.png $(ECO1)/west.png
 
 $(ECO1)/final.png: $(ECO1)/final.odb $(ECO1_CHANGE)/eco_cells.txt flow/picture.py
 	$(ECO1_PICTURE) --png $@ --width 1600
 
 $(ECO1)/east.png: $(ECO1)/final.odb $(ECO1_CHANGE)/eco_cells.txt flow/picture.py
 	$(ECO1_PICTURE) --png $@ --width 500 --window 400 0 454.194 104.22
+
+$(ECO1)/west.png: $(ECO1)/final.odb $(ECO1_CHANGE)/eco_cells.txt flow/picture.py
+	$(ECO1_PICTURE) --png $@ --width 500 --window 0 0 54.194 104.22
 
 # -----------------------------------------------------------------------------
 # Views

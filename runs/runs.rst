@@ -38,12 +38,16 @@ Run                       Level    Commit    Stage         WNS (ps)  TNS (ps)  H
 ``tile_release``          tile     e688d39   routed, ECO   +1.4      0.0       +2.8      0          0       0 (36/50)    2,391.4     17,391
 ``top_release``           top      e688d39   routed, ECO   +11.6     0.0       +3.7      0          0       0 (102/506)  3,340.3     23,178
 ``top_eco1``              top      1d924f6   routed, ECO 1 +10.5     0.0       +3.4      0          0       0 (102/506)  3,423.9     23,641
+``top_eco1_held``         top      d7041ab   routed, ECO 1 +8.8      0.0       +3.6      0          0       0 (102/506)  3,435.6     23,717
 ========================= ======== ========= ============= ========= ========= ========= ========== ======= ============ =========== =======
 
 ``top_eco1`` is release 1.1's top, ECO 1 on the top's routed database
 of run 1d924f6 (``make signoff`` at 8 threads from an empty build folder),
 with sign-off's figures; its markers are those of both of the ECO's
-routings, and ``eco1.rst`` describes it. In the same run the tile and
+routings, and ``eco1.rst`` describes it. ``top_eco1_held`` is ECO 1 with
+the held errors of the parity reports added, on release 1.0's top rebuilt
+in run d7041ab (both levels' layouts by ``make`` at 8 threads from an empty
+build folder), with sign-off's figures. In the same run the tile and
 release 1.0's top gave the figures of ``tile_release`` and ``top_release``
 again. Area and cells count standard cells without taps, fill or macros. The
 ``tile_route``, ``tile_eco``, ``top_eco`` and ``top_final`` figures are
@@ -95,11 +99,15 @@ does not show that the rest of the layout is clean.
 * ``clean_rebuild.rst``: router markers, the typical corner, fanout at the
   top, hops off their track, and both levels signed off in one
   ``make signoff`` run from a clean clone.
+* ``eco1.rst``: ECO 1 (release 1.1), the spill register and the held
+  errors of the parity reports, its stages, figures and rerouted nets.
 * ``release.rst``: the release run of release 1.0 at e688d39, its
   verdicts with ``--release``, its reproduction of the clean rebuild, and
   the hand-off's manifest.
 
 The pictures ``dfm_tile_place.png`` and ``dfm_place.png`` show the placed
 levels, ``dfm_tile_route.png`` and ``dfm_route.png`` the routed ones of the
-clean rebuild at 5b45510, and ``excerpts/`` holds the worst paths of the
+clean rebuild at 5b45510, ``dfm_eco1_route.png``, ``dfm_eco1_east.png`` and
+``dfm_eco1_west.png`` release 1.1's top of run d7041ab with the ECO's cells
+marked, and ``excerpts/`` holds the worst paths of the
 placed runs and short excerpts of the sign-off reports of the run records.

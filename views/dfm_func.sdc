@@ -1627,10 +1627,22 @@ set_case_analysis 0 [get_pins {u_tile6/scan_en_out}]
 set_case_analysis 0 [get_pins {u_tile7/scan_en_out}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_128x64_ss/fakeregfile_128x64}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_128x64_ss/fakeregfile_128x64}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_128x64_ff/fakeregfile_128x64}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_128x64_ff/fakeregfile_128x64}]
+set_timing_derate -cell_delay -early 0.9000 [get_cells {u_ob_sram0/u_macro}]
+set_timing_derate -cell_delay -late 1.1000 [get_cells {u_ob_sram0/u_macro}]
+set_timing_derate -cell_delay -early 0.9000 [get_cells {u_ob_sram1/u_macro}]
+set_timing_derate -cell_delay -late 1.1000 [get_cells {u_ob_sram1/u_macro}]
+set_timing_derate -cell_delay -early 0.9000 [get_cells {u_ob_sram2/u_macro}]
+set_timing_derate -cell_delay -late 1.1000 [get_cells {u_ob_sram2/u_macro}]
+set_timing_derate -cell_delay -early 0.9000 [get_cells {u_ob_sram3/u_macro}]
+set_timing_derate -cell_delay -late 1.1000 [get_cells {u_ob_sram3/u_macro}]
+set_timing_derate -cell_delay -early 0.9000 [get_cells {u_ob_sram4/u_macro}]
+set_timing_derate -cell_delay -late 1.1000 [get_cells {u_ob_sram4/u_macro}]
+set_timing_derate -cell_delay -early 0.9000 [get_cells {u_rb_sram0/u_macro}]
+set_timing_derate -cell_delay -late 1.1000 [get_cells {u_rb_sram0/u_macro}]
+set_timing_derate -cell_delay -early 0.9000 [get_cells {u_rb_sram1/u_macro}]
+set_timing_derate -cell_delay -late 1.1000 [get_cells {u_rb_sram1/u_macro}]
+set_timing_derate -cell_delay -early 0.9000 [get_cells {u_rb_sram2/u_macro}]
+set_timing_derate -cell_delay -late 1.1000 [get_cells {u_rb_sram2/u_macro}]
 ###############################################################################
 # Design Rules
 ###############################################################################

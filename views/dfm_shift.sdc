@@ -1619,10 +1619,22 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[0]}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_128x64_ss/fakeregfile_128x64}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_128x64_ss/fakeregfile_128x64}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_128x64_ff/fakeregfile_128x64}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_128x64_ff/fakeregfile_128x64}]
+set_timing_derate -cell_delay -early 0.9000 [get_cells {u_ob_sram0/u_macro}]
+set_timing_derate -cell_delay -late 1.1000 [get_cells {u_ob_sram0/u_macro}]
+set_timing_derate -cell_delay -early 0.9000 [get_cells {u_ob_sram1/u_macro}]
+set_timing_derate -cell_delay -late 1.1000 [get_cells {u_ob_sram1/u_macro}]
+set_timing_derate -cell_delay -early 0.9000 [get_cells {u_ob_sram2/u_macro}]
+set_timing_derate -cell_delay -late 1.1000 [get_cells {u_ob_sram2/u_macro}]
+set_timing_derate -cell_delay -early 0.9000 [get_cells {u_ob_sram3/u_macro}]
+set_timing_derate -cell_delay -late 1.1000 [get_cells {u_ob_sram3/u_macro}]
+set_timing_derate -cell_delay -early 0.9000 [get_cells {u_ob_sram4/u_macro}]
+set_timing_derate -cell_delay -late 1.1000 [get_cells {u_ob_sram4/u_macro}]
+set_timing_derate -cell_delay -early 0.9000 [get_cells {u_rb_sram0/u_macro}]
+set_timing_derate -cell_delay -late 1.1000 [get_cells {u_rb_sram0/u_macro}]
+set_timing_derate -cell_delay -early 0.9000 [get_cells {u_rb_sram1/u_macro}]
+set_timing_derate -cell_delay -late 1.1000 [get_cells {u_rb_sram1/u_macro}]
+set_timing_derate -cell_delay -early 0.9000 [get_cells {u_rb_sram2/u_macro}]
+set_timing_derate -cell_delay -late 1.1000 [get_cells {u_rb_sram2/u_macro}]
 ###############################################################################
 # Design Rules
 ###############################################################################

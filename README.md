@@ -18,84 +18,102 @@ the runs that decided something in `runs/`.
 
 ## Release 1.1
 
-Release 1.1 is release 1.0's top with ECO 1, which adds a 140-bit spill
+Release 1.1 is release 1.0's top with ECO 1. It adds a 140-bit spill
 register to the result buffer, so that the result port uses the result
 SRAMs' outputs only in the cycle after a read edge and no longer relies on
-the SRAM holding its read data (specification sections 1.4 and 1.5,
-`runs/eco1.rst`). The tile, the outline, the pins and their order are
-release 1.0's. The ECO is scripted `make` stages on the top's routed
-database (`flow/eco1.mk`), with the RTL and bench change as a patch
-(`eco/dfm_eco1.patch`) that make applies to a copy in the build folder;
-`make signoff` builds release 1.0 and then the ECO.
+the SRAM holding its read data, and a held error to each parity report, so
+that an error that arrives while a report of its buffer is in progress is
+recorded once the handshake is idle (specification sections 1.4, 1.5 and
+7.2, interface specification section 6.4, `runs/eco1.rst`). The tile, the
+outline, the pins and their order are release 1.0's. The ECO is scripted
+`make` stages on the top's routed database (`flow/eco1.mk`), with the RTL
+and bench change as a patch (`eco/dfm_eco1.patch`) that make applies to a
+copy in the build folder; `make signoff` builds release 1.0 and then the
+ECO.
 
 Its release run, `make signoff` from a fresh clone of the release commit
 with `--release` at all three configurations, has not run yet. Every figure
-of this section comes from run 1d924f6: `make signoff` at 8 threads on this
-machine from an empty build folder with the scripts of commit 1d924f6, in
-which the ECO's sign-off ran at 7 threads beside release 1.0's.
+of this section comes from run d7041ab: both levels' layouts by `make` at
+8 threads on this machine from an empty build folder, the ECO's stages
+with the scripts of commit eac787c (unchanged in d7041ab), and the
+hand-off, sign-off and own checks at d7041ab, the two tops' sign-off side
+by side at 8 and 7 threads.
 
 * ECO's top: SIGNOFF OPEN with 30 checks passed and one open, the ECO's
-  own goal `nets_rerouted` (851 against at most 700; `signoff/pending`).
+  own goal `nets_rerouted` (988 against at most 820; `signoff/pending`).
   It is therefore not signed off. `frozen` passed: no start cell moved or
   was removed, ports, pins, pin order and outline are release 1.0's, and
-  the clock tree changed only by what the change adds to it.
-* Release 1.0 in the same run: its layout's figures and sign-off's figures
-  equal those of run e688d39 (`runs/signoff.csv` unchanged by the
-  `--record` runs of the tile and the top); the top's sign-off failed only
-  `rebuilt`, because it started 24 s before the new views were copied into
-  `views/`, and `rebuilt` passed on its own afterwards. The tile's sign-off
-  gave SIGNOFF PASS, `make checks` passed and `make test-checks` saw each
-  check fail on its bad input.
-* Scan flush through every chain with the spill flops in it passed (chains
-  4 to 6 now 364, 365 and 366 flops) and failed on a copy cut at a spill
+  the clock tree changed only by what the change adds to it. `equiv`
+  proved the scripted netlist against the resynthesized patched RTL.
+* Release 1.0 in the same run: its layout's figures equal those of run
+  e688d39, and both its tile and its top gave SIGNOFF PASS with
+  `runs/signoff.csv` unchanged, the top's `rebuilt` included, with the
+  views of this run committed.
+* The bench run `parity_clear` sweeps a W1C over 1 to 3 ring edges after an
+  error's record and the next failing read over 1 to 5 `clk` edges after
+  the W1C, for both buffers. It passes on release 1.1 and fails on release
+  1.0's report (`make test-eco1-bench`: 40 of 60 operand-buffer and 11 of 60
+  result-buffer trials lost).
+* Scan flush through every chain with the new flops in it passed (chains 4
+  to 6 now 364, 365 and 382 flops) and failed on a copy cut at a spill
   flop; the four-state reset simulation passed with the volatile SRAM model.
-* G1 of the views: release 1.0's clock check of the same run confirmed the
-  new clock tree paths of its views within 2 ps at SS, TT and FF
-  (418.15 to 477.31 ps in the view against flop arrivals of 418.15 to
-  476.42 ps at SS), and `make test-check-clock-view` is among the bad
-  inputs of `make test-checks`.
-* CI (`.ci/run` with an empty HOME) passed at cb5ce83 in 19 min 20 s, with
-  the ECO's `lock`, `design` and `bench` on the patched copy.
+* Hand-off: each SDC of both releases sets the SRAM derates on the eight
+  SRAM instances, and `make handoff` reads every hand-off SDC against its
+  netlist and the kit's libraries and fails on any timer message (the
+  earlier views fail it with `Warning 353` on their 4 SRAM derate lines).
+* CI (`make ci`) runs `lock`, `design`, `bench`, `coverage` and `mutants`
+  for the tile and both tops, side by side at 5 threads each. A local run
+  of `make ci` from a fresh clone with an empty HOME, at 2 threads for
+  each of these and 3 for the rest beside the ECO's routing, passed in
+  16 min 49 s at f68d91b.
 
 ### Targets and results of the ECO's top
 
-| Target | Specification | Measured, run 1d924f6 | Check |
+| Target | Specification | Measured, run d7041ab | Check |
 |---|---|---|---|
-| Function | bit-exact to `model/dfm_model.py`, SRAM read data valid only after the read edge | every bench run passes, RTL and gate level, with the volatile SRAM model | sign-off `bench`, `gatesim` |
+| Function | bit-exact to `model/dfm_model.py`, SRAM read data valid only after the read edge, no parity error lost after a W1C | every bench run passes, RTL and gate level, with the volatile SRAM model | sign-off `bench`, `gatesim` |
 | Throughput | one result per cycle | 100.00 results per 100 cycles | sign-off `bench`, goal met |
 | Latency | 27 edges read to write, 31 port to port | unchanged, checked exactly | bench run `workload` |
-| Setup at SS, 5% OCV | no negative slack | +10.5 ps (release 1.0: +11.6) | sign-off `slack` |
-| Hold at SS, TT and FF | met | +3.4 ps FF, +9.8 ps TT, +18.8 ps SS | sign-off `slack` |
+| Setup at SS, 5% OCV | no negative slack | +8.8 ps (release 1.0: +11.6) | sign-off `slack` |
+| Hold at SS, TT and FF | met | +3.6 ps FF, +9.8 ps TT, +18.8 ps SS | sign-off `slack` |
 | Port budgets | 425 ps in, 470 ps out, 2.0 ns ring | met at every corner and mode; port-register skew 21.3 ps | sign-off `slack`, `clocks` |
-| Clock slew | 60 ps at TT | 56.5 ps | sign-off `clocks` |
+| Clock slew | 60 ps at TT | 56.6 ps | sign-off `clocks` |
 | Signal slew | the kit's 0.32 ns | worst 0.2805 ns at SS | sign-off `electrical` |
 | Static IR drop | 1.5% at the top | 0.88% | sign-off `ir` |
 | Outline, pins | release 1.0's | unchanged | sign-off `frozen` |
-| ECO size | at most 500 cells added, none moved, at most 700 nets rerouted | 463 added, 0 moved, 0 resized or removed, 851 nets rerouted (open) | sign-off `frozen`, `goals` |
+| ECO size | at most 585 cells added, none moved, at most 820 nets rerouted | 539 added, 0 moved, 6 threshold swaps, 0 removed, 988 nets rerouted (open) | sign-off `frozen`, `goals` |
 | Router | no violations | 0 markers after each of the ECO's two routings | figure `eco_route_drc_markers` |
 | Equivalence | final netlist against the resynthesized patched RTL | proved | sign-off `equiv` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` |
 | DRC, LVS | clean | 0 violations in 102 of 506 windows; LVS clean | sign-off `drc`, `lvs` |
-| Power | (for information) | 177.4 mW, workload at TT (release 1.0: 176.8) | sign-off `power` |
-| Own checks | scan flush, reset, clock, flat timing, cells, array | scan flush through all 8 chains passed, and failed on a cut chain; reset simulation, SLVT 1.2%, hold buffers 2.95% of cell area, utilization, array checks passed; clock insertion 480.0 ps SS, 367.7 TT, 305.6 FF over 21,057 flops, skew 58.1, 40.8 and 32.4 ps, neighbouring tiles 6.2 ps at FF, view clock tree paths within 2 ps; flat timing of every hop met in func and shift at SS and FF (worst setup +98.7 ps at SS, hold +43.6 ps at FF); all passed (`make eco1-checks`) | `make eco1-checks`, `make eco1-scan-shift` |
+| Power | (for information) | 177.5 mW, workload at TT (release 1.0: 176.8) | sign-off `power` |
+| Own checks | scan flush, reset, clock, flat timing, cells, array | scan flush through all 8 chains passed, and failed on a cut chain; reset simulation, SLVT 1.2%, hold buffers 2.94% of cell area, utilization, array checks passed; clock insertion 479.9 ps SS, 367.6 TT, 305.6 FF over 21,073 flops, skew 58.2, 40.8 and 32.3 ps, neighbouring tiles 6.2 ps at FF, view clock tree paths within 2 ps; flat timing of every hop met in func and shift at SS and FF (worst setup +98.7 ps at SS, hold +43.6 ps at FF); all passed (`make eco1-checks`) | `make eco1-checks`, `make eco1-scan-shift` |
 
 ### Closed and open
 
-* Closed: the change, reviewed (rows R30 to R35 of `doc/design_review.rst`);
+* Closed: the change, reviewed (rows R30 to R36 of `doc/design_review.rst`);
   the SRAM model option whose read data is lost after the read-data cycle,
   on which release 1.0's RTL fails the top bench (`make test-sram-volatile`,
   a known weakness of release 1.0) and release 1.1's passes every bench
-  run; the ECO's stages with zero router markers; its sign-off
-  configuration `signoff/dfm_eco1.toml` with the frozen start and the
-  ECO's goals; views of release 1.1 in `views/eco1/` and of release 1.0,
-  with corrected clock tree paths and area, in `views/`.
-* Open: the goal `nets_rerouted` (851 against 700); the release run of
-  release 1.1 and the `--release` runs of all three configurations; a clean
-  sign-off of release 1.0's top in one run with the new views (its run here
-  failed only `rebuilt`, for the order of the copy, which then passed on
-  its own). The control mutant that survives is release 1.0's feeder gate
-  survivor (`rtl/dfm_feeder.sv:60`), not a line of the change.
+  run; the held errors of the parity reports, on which `parity_clear`
+  passes and which release 1.0 lacks; the ECO's stages with zero router
+  markers; its sign-off configuration `signoff/dfm_eco1.toml` with the
+  frozen start and the ECO's goals; views of release 1.1 in `views/eco1/`
+  and of release 1.0 in `views/`, with the SRAM derates on the SRAM
+  instances; a full sign-off of release 1.0's top with the committed
+  views (SIGNOFF PASS in run d7041ab).
+* Open: the goal `nets_rerouted` (988 against 820, from the change's 711
+  nets by the same 15% rule that gave 700 for the spill register alone).
+  The first detailed routing changed the wires of 260 nets beside the
+  change's 716 and the second, for one hold buffer, of 48. Two attempts
+  have missed it: run 1d924f6 (851 against 700) and this run, whose second
+  routing would have been left out had the repair on the extracted wires
+  changed nothing.
+  The release run of release 1.1 and the `--release` runs of all three
+  configurations have not run. The control mutant that survives is release
+  1.0's feeder gate survivor (`rtl/dfm_feeder.sv:60`), not a line of the
+  change.
 
 ## Release 1.0
 
@@ -110,7 +128,9 @@ check, both scan flushes and the hand-off checks passed, and the run
 reproduced run 5b45510 (`runs/clean_rebuild.rst`). The Liberty views of
 that run gave `write_timing_model`'s clock tree paths and the cells' area;
 the committed views now carry the measured flop arrivals and the die area
-(`doc/integration.rst` section 3.1), from the same layout.
+(`doc/integration.rst` section 3.1), from the same layout, and their SDC
+sets the SRAM derates on the SRAM instances, which the kit's library
+applies (run d7041ab, section 1.1 of the integration notes).
 
 ### Targets and results
 
@@ -204,6 +224,12 @@ unchanged (`doc/spec.rst` section 1.3, review rows R17 and R28).
   read data after the read-data cycle, release 1.0's RTL fails the top
   bench (`make test-sram-volatile` keeps that failure as a check); release
   1.1 removes the dependence.
+* Release 1.0's parity reports discard an error that arrives while a
+  report of its buffer is in progress. The handshake takes about three
+  `ring_clk` cycles after a record to return to idle, so an error in that
+  time is lost, and after a W1C of its sticky bit nothing records it
+  (review row R36). The top bench's run `parity_clear` fails on release
+  1.0's report (`make test-eco1-bench`); release 1.1 holds the error.
 * The detailed router can stop in an ECO with DRT-1231 on a pin whose
   access its own pin access step had found; the stage then routes again in
   a new session. Neither the release run nor run 5b45510 met it.
@@ -245,17 +271,17 @@ The main make targets are listed below. Every stage writes
 
 | Target | Result |
 |---|---|
-| `make ci` | the landing checks (the test command; `.ci/run` calls it) |
+| `make ci` | the landing checks (the test command; `.ci/run` calls it): the model, the unit benches, sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` of the tile and both tops, the placed tile and the early checks |
 | `make signoff` | both levels from the checkout to GDS, ECO 1 on the top, the scan shift simulations, sign-off of both levels and of the ECO's top, the own checks and the hand-off views |
 | `make tile-final`, `make tile-abstract` | the tile to its final database and GDS, and its views for the top |
 | `make top-gds` | the top to its final database and GDS on the tile's views |
 | `make tile-scan-shift`, `make top-scan-shift` | the scan flush of each level's chains (with `test-` the broken cases) |
 | `make eco1-gds`, `make eco1-scan-shift`, `make eco1-checks` | release 1.1: ECO 1's stages on the top's routed database to GDS, its scan flush, and the own checks of its layout |
-| `make eco1-unit`, `make test-eco1-bench` | the unit benches of the patched copy and the top bench's new checks seen failing on their bad copies |
+| `make eco1-unit`, `make test-eco1-bench` | the unit benches of the patched copy, and the top bench's new checks seen failing on their bad copies and on release 1.0's parity report |
 | `make test-sram-volatile` | release 1.0's RTL seen failing the top bench with the SRAM model that loses its read data |
 | `make checks`, `make test-checks` | the project's own checks, and each seen failing on its bad input |
 | `make unit`, `make test-unit` | short runs of the unit benches (tail, array, buffers, ring node, SRAM model), and each seen failing on its bad input |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlists with and without scan, SPEF, plain SDC for each mode, pin tables and timing reports by interface of both levels, with a manifest, in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlists with and without scan, SPEF, plain SDC for each mode, pin tables and timing reports by interface of both levels and of release 1.1's top, with a manifest, in `build/handoff`, each SDC read against its netlist and the kit's libraries |
 | `make views`, `make test-handoff` | the top's marked LEF, Liberty and SDC copied into `views/` for a commit, and each hand-off check seen failing on its bad input |
 | `make check-floorplan-tile`, `make check-floorplan-top` | floorplan and scan targets of a placed level |
 | `bash tb/run.sh` | the top-level testbench (eight runs) and the tile and feeder gate benches |
