@@ -172,11 +172,13 @@ statements of the DEF files of the start, of the first routing and of the
 final layout were compared net by net, by a one-off script outside the
 repository. The first routing changed the wires of all 716 nets of the
 change and of 260 more that the change did not touch, 37 of them clock
-nets. The second routing, for the two nets of one hold buffer, changed the
-wires of 48 nets. The router thus rips up about a third as many nets again
-as the change routes, and the second routing adds more. Neither routing
-can be held to the change's nets with the router's options that the flow
-uses.
+nets: 213 lie within the east end, around the spill bank, and 47 within
+the west end, around the reports. The second routing, for the two nets of
+one hold buffer, changed the wires of 48 nets, 34 at the east end and 14
+at the west end. The router thus rips up neighbours of the change in the
+two end regions, which are 65.5% and 63.9% filled after the ECO, and the
+second routing adds more. Neither routing can be held to the change's
+nets with the router's options that the flow uses.
 
 5. The Tools' Own Lines
 =======================
