@@ -48,7 +48,9 @@ by side at 8 and 7 threads.
 * Release 1.0 in the same run: its layout's figures equal those of run
   e688d39, and both its tile and its top gave SIGNOFF PASS with
   `runs/signoff.csv` unchanged, the top's `rebuilt` included, with the
-  views of this run committed.
+  views of this run committed. `make checks` passed, and `make
+  test-checks` and `make test-handoff` saw each check fail on its bad
+  input.
 * The bench run `parity_clear` sweeps a W1C over 1 to 3 ring edges after an
   error's record and the next failing read over 1 to 5 `clk` edges after
   the W1C, for both buffers. It passes on release 1.1 and fails on release
@@ -252,6 +254,9 @@ unchanged (`doc/spec.rst` section 1.3, review rows R17 and R28).
 * The tile and feeder gate benches share their phase drivers and reporting
   (33 lines in the largest of their runs found by `duplicates`), and the
   unit benches' make rules for the control benches repeat one shape.
+* The ECO script's gates of the held error are wired with one repeated
+  shape of `add_inst` and `connect` lines (`flow/dfm_eco1/eco.tcl`, found by
+  `duplicates`).
 
 ## Build
 
