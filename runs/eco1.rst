@@ -180,6 +180,13 @@ two end regions, which are 65.5% and 63.9% filled after the ECO, and the
 second routing adds more. Neither routing can be held to the change's
 nets with the router's options that the flow uses.
 
+A trial after the run, with a copy of the script whose netlist-stage
+repair took a hold margin of 10 ps instead of 3 ps, was routed once and
+repaired on its extracted wires. Its netlist-stage repair inserted 3 hold
+buffers and reported that it could not meet the margin, and the same miss
+came back after the routing (-3.7 ps at FF at ``spill_word[87]/SI``). A
+larger margin before routing therefore does not spare the second routing.
+
 5. The Tools' Own Lines
 =======================
 
