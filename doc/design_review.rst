@@ -196,10 +196,10 @@ covers it. Bench runs are named by their argument ``+test=NAME``.
        cleared the entry-index registers while the ring domain read them,
        so the ring recorded index 0 or a mixture of old and new bits.
      - medium
-     - The entry-index registers, with their copies on the way from the
-       result buffer, are exempt from the core reset, and only the request
-       is cleared. A core reset during a report records the reported index
-       or nothing.
+     - The entry-index registers are exempt from the core reset. The
+       request is cleared, and so are the index copies on the way from the
+       result buffer, with the error bit that qualifies them. A core reset
+       during a report records the reported index or nothing.
      - ``+test=core_reset`` and ``+test=parity``.
    * - R17
      - Later change of the rounding. Injection rounding places the rounding

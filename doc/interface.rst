@@ -55,8 +55,8 @@ Every output is driven by a register, except that ``op_ready`` and
 as soon as ``rst_n`` falls.
 
 The periods given for ``clk`` and ``ring_clk`` are the shortest. Either clock
-may run slower, provided that the period of ``ring_clk`` is at most eight
-times that of ``clk``.
+may run slower, provided that the period of ``ring_clk`` is at least four
+and at most eight times that of ``clk``.
 
 3. Operand Interface
 ====================

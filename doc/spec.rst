@@ -920,12 +920,14 @@ asynchronous reset. The synchronized core reset gates ``op_ready`` and
 held open while the reset is asserted, so that every register sees it.
 
 Each parity report has two entry-index registers, the reported index and
-the held index (section 7.2), and these four registers are the only ones of
-the report path that are exempt from the core reset. The core reset clears
-the report request and the held flag. The copies of the result-buffer index
-on ``pass_west`` are cleared with the error bit that qualifies them. A core
-reset during a report thus leaves the ring domain with the reported index or
-with no record (review finding R16). After a core reset drops a request, no
+the held index (section 7.2), and a two-flop synchronizer of the ring's
+acknowledge. These, four index registers and four synchronizer flops in
+all, are the only registers of the report path on ``clk`` that are exempt
+from the core reset. The core reset clears the report request and the held
+flag. The copies of the result-buffer index on ``pass_west`` are cleared
+with the error bit that qualifies them. A core reset during a report thus
+leaves the ring domain with the reported index or with no record (review
+finding R16). After a core reset drops a request, no
 parity error can arrive for 37 cycles of ``clk``, so the reported index
 holds until the ring domain's copy of that request has fallen, at any ratio
 of the clock periods that section 2 of the interface specification allows.
