@@ -4,7 +4,8 @@
 
 CLOCK_CHECKS := $(foreach corner,SS TT FF,check-clock-$(corner))
 FLAT_CHECKS  := $(foreach mode,func shift,$(foreach corner,SS FF,check-flat-$(mode)-$(corner)))
-CHECK_NAMES  := check-reset-x check-cells-tile check-cells-top check-array $(CLOCK_CHECKS) $(FLAT_CHECKS)
+CHECK_NAMES  := check-reset-x check-cells-tile check-cells-top check-array check-v1-tile check-v1-top \
+                $(CLOCK_CHECKS) $(FLAT_CHECKS)
 
 .PHONY: checks test-checks checks-estimated estimated-views $(CHECK_NAMES)
 
@@ -75,6 +76,23 @@ check-array:
 	DATABASE=$(TOP_DB) $(OPENROAD) tools/array_check.tcl | tee $(CHECKS)/array.log | $(CHECK_LINES)
 
 # -----------------------------------------------------------------------------
+# V1 rules over the whole die
+# -----------------------------------------------------------------------------
+# Sign-off's drc reads sample windows of a large die, and the flow's deck
+# has lines for V1.S.1 (27 nm) and V1.M1.EN.1 that cannot report the cases
+# that tools/v1_rules.py measures; it reads each level's GDS flat.
+TILE_GDS_FILE ?= $(TILE)/final.gds
+TOP_GDS_FILE  ?= $(TOP)/final.gds
+
+check-v1-tile:
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) tools/v1_rules.py $(TILE_GDS_FILE) | tee $(CHECKS)/v1_tile.log | $(CHECK_LINES)
+
+check-v1-top:
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) tools/v1_rules.py $(TOP_GDS_FILE) | tee $(CHECKS)/v1_top.log | $(CHECK_LINES)
+
+# -----------------------------------------------------------------------------
 # Before routing
 # -----------------------------------------------------------------------------
 # Until both levels are routed and signed off, the flat checks run on a
@@ -105,7 +123,7 @@ checks-estimated: estimated-views
 # and the flat cases from the views of the flat checks (VIEWS).
 BAD        := $(CHECKS)/bad
 TEST_NAMES := test-check-reset-x test-check-cells test-check-array test-check-clock test-check-clock-view \
-              test-check-flat test-check-spef test-check-gates
+              test-check-flat test-check-spef test-check-gates test-check-v1
 
 .PHONY: $(TEST_NAMES)
 
@@ -173,6 +191,22 @@ test-check-flat:
 	! FLAT_TOP=$(BAD)/flat/dfm FLAT_TILE=$(VIEWS)/dfm_tile CORNER=SS MODE=func REPORT=$(BAD)/flat.paths \
 	  $(STA) tools/flat/timing_check.tcl > $(BAD)/flat.log 2>&1
 	grep '^FAIL  setup_u_tile3_to_u_tile4 ' $(BAD)/flat.log
+
+# Two small layouts written by tests/cases/v1_rules_layouts.py: a rail whose
+# M1 passes its end cuts by 9 nm, and the same rail ending flush with its
+# end cut, under a second cut array 3 nm out of step, beside a cut 9 nm out
+# of line on the next track
+test-check-v1:
+	rm -rf $(BAD)/v1 && mkdir -p $(BAD)/v1
+	$(PYTHON_EXE) tests/cases/v1_rules_layouts.py $(BAD)/v1
+	$(PYTHON_EXE) tools/v1_rules.py $(BAD)/v1/good.gds > $(BAD)/v1_good.log 2>&1
+	grep '^PASS  v1_rules' $(BAD)/v1_good.log
+	! $(PYTHON_EXE) tools/v1_rules.py $(BAD)/v1/bad.gds --list 100 > $(BAD)/v1_bad.log 2>&1
+	grep '^V1.M1.EN.1 cut 18 x 18 nm at (0.009, 0.000)' $(BAD)/v1_bad.log
+	grep '^V1.S.1 overlapping cuts out of step' $(BAD)/v1_bad.log
+	grep '^V1.S.1 15.0 nm between edges' $(BAD)/v1_bad.log
+	grep '^V1.S.1 18.0 nm between edges at (0.171, 0.027) and (0.154, 0.009)' $(BAD)/v1_bad.log
+	grep '^FAIL  v1_rules' $(BAD)/v1_bad.log
 
 # A copy of the RTL with one clock gate open too often, run in the gate bench
 # of its unit: the tile's first gate with its test enable inverted, the tile's

@@ -184,5 +184,5 @@ eco1-check-layout:
 	ln -sfn $(CURDIR)/$(ECO1_SIGNOFF) $(ECO1_VIEWS)/dfm
 	ln -sfn ../signoff/dfm_tile $(ECO1_VIEWS)/dfm_tile
 	VIEW_LIBERTY=$(HANDOFF)/dfm_eco1/dfm_CORNER.lib \
-	$(MAKE) --no-print-directory -k check-cells-top check-array $(CLOCK_CHECKS) $(FLAT_CHECKS) \
-	  TOP_DB=$(ECO1)/final.odb VIEWS=$(ECO1_VIEWS) CHECKS=$(ECO1_CHECKS)
+	$(MAKE) --no-print-directory -k check-cells-top check-array check-v1-top $(CLOCK_CHECKS) $(FLAT_CHECKS) \
+	  TOP_DB=$(ECO1)/final.odb TOP_GDS_FILE=$(ECO1)/final.gds VIEWS=$(ECO1_VIEWS) CHECKS=$(ECO1_CHECKS)

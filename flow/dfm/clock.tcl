@@ -131,8 +131,8 @@ foreach {first second half} {0 1 west 2 3 west 4 5 east 6 7 east} {
 # The south channel has no rows, so each buffer of the trunk and the tree
 # gets a row of its own, exactly as wide as a tap cell and the buffer, near
 # the middle of the channel. M1 and M2 rails run from the row to the nearest
-# M5 straps of the channel's grid, and the via stack of each strap crossing
-# is copied from one that pdngen built for the regions' rows.
+# M5 strap of their net in the channel's grid, and the via stack of each
+# strap crossing is copied from one that pdngen built for the regions' rows.
 set site       [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
@@ -219,11 +219,15 @@ proc via_stack {name} {
 }
 set stacks [dict create VDD [via_stack VDD] VSS [via_stack VSS]]
 
-# A V1 array along a rail, as pdngen builds for the rows
+# A V1 array along a rail, as pdngen builds for the rows. M1 reaches at
+# least 5 nm past the end cuts (the kit's V1.M1.EN.1 asks for 5 nm on one
+# side of a cut and 2 nm on the opposite one, and the rail is as wide as the
+# cut).
 set rail_width 18
 set cut_pitch  36
+set cut_end    5
 proc rail_via {length} {
-  global block tech rail_width cut_pitch
+  global block tech rail_width cut_pitch cut_end
   set name channel_via12_$length
   set via [$block findVia $name]
   if {$via ne "NULL"} {
@@ -234,8 +238,11 @@ proc rail_via {length} {
   set edge [expr {$rail_width / 2}]
   odb::dbBox_create $via [$tech findLayer M1] [expr {-$half}] [expr {-$edge}] $half $edge
   odb::dbBox_create $via [$tech findLayer M2] [expr {-$half}] [expr {-$edge}] $half $edge
-  set cuts [expr {($length - $rail_width) / $cut_pitch + 1}]
+  set cuts [expr {($length - $rail_width - 2 * $cut_end) / $cut_pitch + 1}]
   set start [expr {-(($cuts - 1) * $cut_pitch) / 2}]
+  if {$start - $edge < $cut_end - $half} {
+    error "rail via $name leaves less than $cut_end of M1 past its end cuts"
+  }
   for {set i 0} {$i < $cuts} {incr i} {
     set x [expr {$start + $i * $cut_pitch}]
     odb::dbBox_create $via [$tech findLayer V1] [expr {$x - $edge}] [expr {-$edge}] [expr {$x + $edge}] $edge
@@ -243,13 +250,13 @@ proc rail_via {length} {
   return $via
 }
 
+# Each spot row asks for a rail along each of its edges, reaching the
+# nearest strap of the rail's net. Rails of one net and height that overlap
+# or touch become one, so that no two cut arrays lie over each other out of
+# step (the kit's V1.S.1), and each strap gets one via stack.
+set rails {}
 proc add_rail {name low high y} {
-  global block tech rail_width stacks straps
-  set net  [$block findNet $name]
-  set wire [lindex [$net getSWires] 0]
-  set edge [expr {$rail_width / 2}]
-
-  # Reach the nearest strap of the net
+  global rails rail_width straps
   set nearest ""
   foreach strap [dict get $straps $name] {
     lassign $strap strap_low strap_high
@@ -261,21 +268,44 @@ proc add_rail {name low high y} {
   lassign $nearest - strap_low strap_high
   set low  [expr {min($low, $strap_low - 2 * $rail_width)}]
   set high [expr {max($high, $strap_high + 2 * $rail_width)}]
-  set length [expr {(($high - $low) / 2) * 2}]
-  set high [expr {$low + $length}]
+  dict lappend rails [list $name $y] [list $low $high [expr {($strap_low + $strap_high) / 2}]]
+}
 
-  foreach layer {M1 M2} {
-    odb::dbSBox_create $wire [$tech findLayer $layer] $low [expr {$y - $edge}] $high [expr {$y + $edge}] FOLLOWPIN
-  }
-  odb::dbSBox_create $wire [rail_via $length] [expr {($low + $high) / 2}] $y FOLLOWPIN
-
-  set x [expr {($strap_low + $strap_high) / 2}]
-  foreach shape [dict get $stacks $name] {
-    if {[lindex $shape 0] eq "via"} {
-      odb::dbSBox_create $wire [lindex $shape 1] $x $y STRIPE
-    } else {
-      lassign $shape - layer x1 y1 x2 y2 type
-      odb::dbSBox_create $wire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] $type
+proc draw_rails {} {
+  global block tech rails rail_width stacks
+  set edge [expr {$rail_width / 2}]
+  dict for {key spans} $rails {
+    lassign $key name y
+    set wire [lindex [[$block findNet $name] getSWires] 0]
+    set merged {}
+    set strap_xs {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span low high strap_x
+      dict set strap_xs $strap_x 1
+      if {[llength $merged] > 0 && $low <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+      } else {
+        lappend merged [list $low $high]
+      }
+    }
+    foreach span $merged {
+      lassign $span low high
+      set length [expr {(($high - $low) / 2) * 2}]
+      set high [expr {$low + $length}]
+      foreach layer {M1 M2} {
+        odb::dbSBox_create $wire [$tech findLayer $layer] $low [expr {$y - $edge}] $high [expr {$y + $edge}] FOLLOWPIN
+      }
+      odb::dbSBox_create $wire [rail_via $length] [expr {($low + $high) / 2}] $y FOLLOWPIN
+    }
+    foreach x [dict keys $strap_xs] {
+      foreach shape [dict get $stacks $name] {
+        if {[lindex $shape 0] eq "via"} {
+          odb::dbSBox_create $wire [lindex $shape 1] $x $y STRIPE
+        } else {
+          lassign $shape - layer x1 y1 x2 y2 type
+          odb::dbSBox_create $wire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] $type
+        }
+      }
     }
   }
 }
@@ -356,6 +386,7 @@ foreach buffer $buffers {
   $inst setLocation [expr {$x0 + [$tap_master getWidth]}] $spot_y
   $inst setPlacementStatus FIRM
 }
+draw_rails
 
 # Each link gets a repeater in the west region beside the tile row, so that
 # the functional loads of its flop stay off the channel, then one in each

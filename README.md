@@ -16,6 +16,39 @@ The specification is in `doc/spec.rst`, the port and register behaviour in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and
 the runs that decided something in `runs/`.
 
+## V1 faults in the south channel (open)
+
+The top's layout of run d7041ab, and so both releases' tops, breaks two of
+the kit's V1 rules that sign-off's `drc` does not report: it reads sample
+windows of a large die, and the flow's deck has lines for these rules that
+cannot report these cases. `tools/v1_rules.py` measures both rules over the
+whole GDS (`make check-v1-tile check-v1-top`, part of `make checks` and of
+`make eco1-checks`; `make test-check-v1` sees it fail on a small bad
+layout). On the top rebuilt this session from commit 2f512e1 (`make
+tile-gds tile-abstract top-gds` at 8 threads; 23,178 cells and
+3,340.3 um2, as release 1.0) it found, of 5,219,812 V1 cuts:
+
+* V1.M1.EN.1: 2 cuts, at (286.965, 4.860) and (288.369, 4.860) um, the end
+  cuts of a channel rail whose M1 ends flush with them;
+* V1.S.1: 67 faults at (139.49 to 140.18, 4.860 and 5.130) um, where two
+  channel rails of one net overlap with their cut arrays 3 nm out of step
+  (overlapping cuts and 15 nm gaps).
+
+The tile's GDS has none (0 of 463,158 cuts). Both come from the rails that
+the top's clock stage draws for the buffer rows in the south channel.
+`flow/dfm/clock.tcl` now merges the rails of one net and height that
+overlap or touch into one, and keeps 5 nm of M1 past each end cut. Its
+clock stage, run on this session's placed top, gave the same figures as
+before and no fault in the channel (measured on its streamed layout, before
+routing); its detailed routing finished with 0 markers, setup +6.8 ps and
+hold -0.8 ps before the ECO stage (against +7.0 and -0.6 ps), and the
+routed layout, streamed, had no fault in the south channel (x 0 to 455 um,
+y 0 to 11 um, 116,290 cuts; the rest of the die was not measured). The ECO
+stage, the final stages, sign-off and the whole-die measurement of the
+changed layout have not run, so the layouts that the figures below
+describe are those of run d7041ab, with these faults, and neither release
+is signed off until `make signoff` has run on this commit.
+
 ## Release 1.1
 
 Release 1.1 is release 1.0's top with ECO 1. It adds a 140-bit spill
