@@ -73,17 +73,27 @@ of the tile and the top (SIGNOFF PASS at each) and the own checks, every one
 of which passed, and sign-off's ``--release`` runs of both levels passed on
 its build afterwards.
 
-Run e688d39 reproduced the earlier clean rebuild at commit 5b45510, from
-which the committed views in ``views/`` come: every figure of every stage
+Run e688d39 reproduced the earlier clean rebuild at commit 5b45510: every
+figure of every stage
 and of sign-off is equal, and of the 48 files of the hand-off only the two
 GDS and two SPEF files and the session logs differ, by their dates and
 paths. The two GDS files hold the same cells and shapes (KLayout's layout
 comparison). The ``MANIFEST`` of run e688d39 names commit
 ``e688d399c2e7096f90505739027d211422bbadfb``.
 
+The top of that run breaks the kit's rules V1.M1.EN.1 and V1.S.1 in its
+south channel, where its clock stage draws the rails of the clock buffer
+rows; sign-off's DRC windows did not reach them. The top that this commit
+builds from the same RTL keeps both rules (run 866b11d, ``make signoff``
+at 8 threads from an empty build folder), with the same tile, outline,
+pins and pin order; the committed views come from that run (section 12).
+Its figures differ little from those of run e688d39: setup +10.2 ps
+against +11.6 ps at SS, hold +3.7 ps at FF in both, 23,179 cells against
+23,178, the same power to 0.01 mW and the same IR drop.
+
 Release 1.1 keeps release 1.0's tile, outline and pins. The figures that
-ECO 1 changes are given for release 1.1 in section 13, from its release
-run. The other figures of release 1.0 that depend on the top's layout, such
+ECO 1 changes are given for release 1.1 in section 13, from run 866b11d;
+release 1.1 has had no release run. The other figures of release 1.0 that depend on the top's layout, such
 as clock, IR drop and the ports' other slacks, have not been measured on
 release 1.1 in these notes.
 
@@ -191,10 +201,10 @@ driving cell on the clock pins, which the chip's own tree replaces. Their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` values are the earliest
 and latest flop arrivals of both levels, which the view writer
 (``flow/dfm/abstract.tcl``) measures in the session of each corner as the
-clock check does: on ``clk`` for a rising edge 418.1 and 477.3 ps at SS,
-324.3 and 365.7 ps at TT, 271.4 and 304.2 ps at FF, and on ``ring_clk``
-70.1 and 73.2, 51.1 and 54.2, 40.5 and 43.5 ps (run 1d924f6, on release
-1.0's layout). The clock check of ``make checks`` compares the rising-edge
+clock check does: on ``clk`` for a rising edge 417.9 and 477.2 ps at SS,
+324.2 and 365.7 ps at TT, 271.3 and 304.1 ps at FF, and on ``ring_clk``
+70.1 and 73.2, 51.1 and 54.2, 40.5 and 43.5 ps (run 866b11d, on the top
+that this commit builds from release 1.0's RTL). The clock check of ``make checks`` compares the rising-edge
 values with its own arrivals and allows 2 ps, since it times each tile
 through its netlist where the view writer interpolates the tile's measured
 arrivals by the transition at its clock pin; the falling-edge values are
@@ -611,12 +621,15 @@ and a ``/* */`` comment in Liberty. ``make handoff`` writes the same marked
 copies into ``build/handoff/views``, so a committed view equals the one
 that a rebuild of the same layout writes, and sign-off's check ``rebuilt``
 compares the two. The views of run e688d39 were equal to those of run
-5b45510. The committed views in ``views/`` now come from run d7041ab
-(both levels rebuilt by ``make`` at 8 threads on this machine, with the
-same figures as run e688d39). Their LEF equals that of run e688d39, their
-Liberty views differ only in the clock tree paths and the area (section
-3.1), and their SDC only in the SRAM derates, which stand on the SRAM
-instances (section 1.1). The views of release 1.1 in ``views/eco1/`` come
+5b45510. The committed views in ``views/`` now come from run 866b11d
+(``make signoff`` at 8 threads on this machine from an empty build
+folder), whose top has release 1.0's RTL, tile, outline and pins, with the
+channel rails of the top's clock stage redrawn so that they keep the
+kit's V1 rules. Their LEF equals that of run e688d39; their Liberty views
+differ from run e688d39's in the clock tree paths and the area (section
+3.1) and from run d7041ab's by at most 2.0 ps in an arc and 0.02 fF in a
+pin capacitance; their SDC differs from run e688d39's only in the SRAM
+derates, which stand on the SRAM instances (section 1.1). The views of release 1.1 in ``views/eco1/`` come
 from the same run and are compared in the same way by the ECO's sign-off
 configuration, ``signoff/dfm_eco1.toml``.
 
@@ -647,7 +660,7 @@ report (specification, sections 1.4, 1.5 and 7.2), and the table below
 gives what changes for integration.
 
 ========================== ============================ ===================================
-Item                       Release 1.0                  Release 1.1 (run d7041ab)
+Item                       Release 1.0                  Release 1.1 (run 866b11d)
 ========================== ============================ ===================================
 views                      ``views/``, the same names   ``views/eco1/``: LEF ``dfm.lef``,
                                                         Liberty ``dfm_ss.lib``,
@@ -664,13 +677,13 @@ cells added by ECO 1       none                         539: 140 spill flops wit
                                                         and 12 load cells, 38 cells of
                                                         each report's held error, 6 repair
                                                         buffers; no cell moved
-setup at SS, result        +173.2 ps outputs, +11.7 ps  +146.4 ps outputs, +8.8 ps
+setup at SS, result        +173.2 ps outputs, +11.7 ps  +149.7 ps outputs, +15.6 ps
 port                       ``res_ready``                ``res_ready``
-hold at FF, result port    +50.1 ps outputs, +15.3 ps   +51.5 ps outputs, +16.1 ps
+hold at FF, result port    +50.1 ps outputs, +15.3 ps   +51.0 ps outputs, +16.5 ps
                            ``res_ready``                ``res_ready``
-mean clock arrival at the  429.9 ps at SS               434.5 ps at SS
+mean clock arrival at the  429.9 ps at SS               435.1 ps at SS
 port registers
-power, sustained workload  176.83 mW (section 4.2)      177.46 mW
+power, sustained workload  176.83 mW (section 4.2)      177.45 mW
 SRAM read data             held while ``ren_in`` is low used only in the cycle after
                                                         the read edge (section 10)
 parity error during a      discarded                    held and reported once the
@@ -679,9 +692,12 @@ report of its buffer                                    handshake is idle (inter
 scan chains 4 to 6         318, 318 and 319 flops       364, 365 and 382 flops
 ========================== ============================ ===================================
 
-The slacks are those of the hand-off's timing reports of each release in
-run d7041ab, which equal those of run e688d39 for release 1.0, the power
-is sign-off's, and the chain lengths come from the scan flush. The port
+The slacks of release 1.0 are those of the hand-off's timing reports of
+run e688d39, and those of release 1.1 of run 866b11d, where release 1.0's
+RTL gave +174.6 ps outputs and +10.2 ps ``res_ready`` for setup at SS and
++50.2 ps and +15.3 ps for hold at FF. The power and the mean arrivals are
+sign-off's, and the chain lengths come from the scan flush. The port
 budgets of section 6 count from the mean arrival at the port registers,
-which is 4.6 ps later at SS in release 1.1; its views carry the new
-arrivals.
+which is 5.2 ps later at SS in release 1.1 than in release 1.0's release
+run (5.4 ps later than release 1.0's RTL in run 866b11d, 429.7 ps); its
+views carry the new arrivals.

@@ -39,6 +39,8 @@ Run                       Level    Commit    Stage         WNS (ps)  TNS (ps)  H
 ``top_release``           top      e688d39   routed, ECO   +11.6     0.0       +3.7      0          0       0 (102/506)  3,340.3     23,178
 ``top_eco1``              top      1d924f6   routed, ECO 1 +10.5     0.0       +3.4      0          0       0 (102/506)  3,423.9     23,641
 ``top_eco1_held``         top      d7041ab   routed, ECO 1 +8.8      0.0       +3.6      0          0       0 (102/506)  3,435.6     23,717
+``top_v1_rails``          top      866b11d   routed, ECO   +10.2     0.0       +3.7      0          0       0 (102/506)  3,340.3     23,179
+``top_eco1_v1_rails``     top      866b11d   routed, ECO 1 +10.9     0.0       +3.7      0          0       0 (102/506)  3,435.7     23,718
 ========================= ======== ========= ============= ========= ========= ========= ========== ======= ============ =========== =======
 
 ``top_eco1`` is release 1.1's top, ECO 1 on the top's routed database
@@ -73,7 +75,13 @@ cause of the earlier hold miss at the top. ``tile_clean_rebuild`` and
 ``top_release`` are the release run of release 1.0, ``make signoff`` from
 a clean clone at e688d39, and the ``--release`` runs of both levels on its
 build (``release.rst``), all SIGNOFF PASS; they reproduced the clean
-rebuild's figures exactly.
+rebuild's figures exactly. ``top_v1_rails`` (release 1.0's RTL) and
+``top_eco1_v1_rails`` (release 1.1) are run 866b11d, ``make signoff`` at 8
+threads from an empty build folder, whose top clock stage draws the south
+channel's rails to the kit's V1 rules, with sign-off's figures; the tile
+gave the figures of ``tile_release`` again (SIGNOFF PASS), and
+``tools/v1_rules.py`` found no V1.M1.EN.1 or V1.S.1 fault in the whole GDS
+of either top or of the tile.
 
 Markers counts the router's violations after the last detailed routing of
 the run (``route_drc_markers``, or ``eco_route_drc_markers`` after an ECO),
@@ -106,8 +114,10 @@ does not show that the rest of the layout is clean.
   the hand-off's manifest.
 
 The pictures ``dfm_tile_place.png`` and ``dfm_place.png`` show the placed
-levels, ``dfm_tile_route.png`` and ``dfm_route.png`` the routed ones of the
-clean rebuild at 5b45510, ``dfm_eco1_route.png``, ``dfm_eco1_east.png`` and
-``dfm_eco1_west.png`` release 1.1's top of run d7041ab with the ECO's cells
-marked, and ``excerpts/`` holds the worst paths of the
-placed runs and short excerpts of the sign-off reports of the run records.
+levels, ``dfm_tile_route.png`` the routed tile of the clean rebuild at
+5b45510, ``dfm_route.png`` the routed top of run 866b11d,
+``dfm_eco1_route.png``, ``dfm_eco1_east.png`` and ``dfm_eco1_west.png``
+release 1.1's top of run 866b11d with the ECO's cells marked, and
+``excerpts/`` holds the worst paths of the placed runs, short excerpts of
+the sign-off reports of the run records, and the whole-die V1 measurement
+of run 866b11d (``dfm_v1_rules.txt``).

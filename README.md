@@ -16,38 +16,37 @@ The specification is in `doc/spec.rst`, the port and register behaviour in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and
 the runs that decided something in `runs/`.
 
-## V1 faults in the south channel (open)
+## V1 rules over the whole die
 
-The top's layout of run d7041ab, and so both releases' tops, breaks two of
-the kit's V1 rules that sign-off's `drc` does not report: it reads sample
-windows of a large die, and the flow's deck has lines for these rules that
-cannot report these cases. `tools/v1_rules.py` measures both rules over the
-whole GDS (`make check-v1-tile check-v1-top`, part of `make checks` and of
+Sign-off's `drc` reads sample windows of a large die, and the flow's deck
+has lines for V1.M1.EN.1 and V1.S.1 that cannot report every case of them
+(end cuts flush with their M1, cuts out of step on neighbouring tracks).
+`tools/v1_rules.py` measures both rules over the whole GDS (`make
+check-v1-tile check-v1-top`, part of `make checks`, and `check-v1-top` of
 `make eco1-checks`; `make test-check-v1` sees it fail on a small bad
-layout). On the top rebuilt this session from commit 2f512e1 (`make
-tile-gds tile-abstract top-gds` at 8 threads; 23,178 cells and
-3,340.3 um2, as release 1.0) it found, of 5,219,812 V1 cuts:
+layout). In run 866b11d (`make signoff` at 8 threads from an empty build
+folder) it found no fault in any of the three layouts:
 
-* V1.M1.EN.1: 2 cuts, at (286.965, 4.860) and (288.369, 4.860) um, the end
-  cuts of a channel rail whose M1 ends flush with them;
-* V1.S.1: 67 faults at (139.49 to 140.18, 4.860 and 5.130) um, where two
-  channel rails of one net overlap with their cut arrays 3 nm out of step
-  (overlapping cuts and 15 nm gaps).
+| Layout | V1 cuts | V1.M1.EN.1 | V1.S.1 |
+|---|---|---|---|
+| `dfm_tile` | 463,158 | 0 | 0 |
+| `dfm`, release 1.0's RTL | 5,219,779 | 0 | 0 |
+| `dfm`, release 1.1 (ECO 1) | 5,227,700 | 0 | 0 |
 
-The tile's GDS has none (0 of 463,158 cuts). Both come from the rails that
-the top's clock stage draws for the buffer rows in the south channel.
-`flow/dfm/clock.tcl` now merges the rails of one net and height that
-overlap or touch into one, and keeps 5 nm of M1 past each end cut. Its
-clock stage, run on this session's placed top, gave the same figures as
-before and no fault in the channel (measured on its streamed layout, before
-routing); its detailed routing finished with 0 markers, setup +6.8 ps and
-hold -0.8 ps before the ECO stage (against +7.0 and -0.6 ps), and the
-routed layout, streamed, had no fault in the south channel (x 0 to 455 um,
-y 0 to 11 um, 116,290 cuts; the rest of the die was not measured). The ECO
-stage, the final stages, sign-off and the whole-die measurement of the
-changed layout have not run, so the layouts that the figures below
-describe are those of run d7041ab, with these faults, and neither release
-is signed off until `make signoff` has run on this commit.
+The tops of release 1.0's release run (commit e688d39) and of run d7041ab
+break both rules in the south channel, where the top's clock stage draws
+the rails of the clock buffer rows: 2 V1.M1.EN.1 faults at (286.965, 4.860)
+and (288.369, 4.860) um and 67 V1.S.1 faults at x 139.49 to 140.18 um, y
+4.860 and 5.130 um, measured on the top rebuilt from commit 2f512e1, whose
+layout scripts are those of e688d39. `flow/dfm/clock.tcl` now draws the
+rails of one net and height that overlap or touch as one rail and keeps
+5 nm of M1 past each end cut. The top that this commit builds from release
+1.0's RTL has release 1.0's tile, outline, pins and pin order, and gives
+SIGNOFF PASS on run 866b11d's build with the views that the build wrote
+(setup +10.2 ps at SS, hold +3.7 ps at FF, 23,179 cells, 3,340.3 um2);
+the Release 1.0 section below describes the release run of e688d39, whose
+top is not free of these faults. The release runs of both releases at this
+commit have not run.
 
 ## Release 1.1
 
@@ -66,24 +65,25 @@ ECO.
 
 Its release run, `make signoff` from a fresh clone of the release commit
 with `--release` at all three configurations, has not run yet. Every figure
-of this section comes from run d7041ab: both levels' layouts by `make` at
-8 threads on this machine from an empty build folder, the ECO's stages
-with the scripts of commit eac787c (unchanged in d7041ab), and the
-hand-off, sign-off and own checks at d7041ab, the two tops' sign-off side
-by side at 8 and 7 threads.
+of this section comes from run 866b11d unless another run is named: `make signoff` at commit 866b11d,
+8 threads, on this machine from an empty build folder (both levels, the
+ECO's stages, scan flushes, hand-off, sign-off of the three configurations
+and the own checks), and the two tops' sign-off repeated at 6 threads each
+on the same build once its views were committed (`rebuilt` had failed in
+`make signoff` on the views of run d7041ab: 1 Liberty entry of release
+1.0's views and 32 to 36 of release 1.1's over sign-off's tolerance).
 
-* ECO's top: SIGNOFF OPEN with 30 checks passed and one open, the ECO's
-  own goal `nets_rerouted` (988 against at most 820; `signoff/pending`).
+* ECO's top: SIGNOFF OPEN with 31 checks passed and one open, the ECO's
+  own goal `nets_rerouted` (954 against at most 820; `signoff/pending`).
   It is therefore not signed off. `frozen` passed: no start cell moved or
   was removed, ports, pins, pin order and outline are release 1.0's, and
   the clock tree changed only by what the change adds to it. `equiv`
   proved the scripted netlist against the resynthesized patched RTL.
-* Release 1.0 in the same run: its layout's figures equal those of run
-  e688d39, and both its tile and its top gave SIGNOFF PASS with
-  `runs/signoff.csv` unchanged, the top's `rebuilt` included, with the
-  views of this run committed. `make checks` passed, and `make
-  test-checks` and `make test-handoff` saw each check fail on its bad
-  input.
+* Release 1.0's RTL in the same run: the tile's layout and figures equal
+  those of run e688d39 (SIGNOFF PASS); the top, with the redrawn channel
+  rails, has 23,179 cells (release 1.0: 23,178) and gave SIGNOFF PASS with
+  setup +10.2 ps at SS (release 1.0: +11.6) and hold +3.7 ps at FF.
+  `make test-handoff` saw each hand-off check fail on its bad input.
 * The bench run `parity_clear` sweeps a W1C over 1 to 3 ring edges after an
   error's record and the next failing read over 1 to 5 `clk` edges after
   the W1C, for both buffers. It passes on release 1.1 and fails on release
@@ -91,7 +91,8 @@ by side at 8 and 7 threads.
   result-buffer trials lost).
 * Scan flush through every chain with the new flops in it passed (chains 4
   to 6 now 364, 365 and 382 flops) and failed on a copy cut at a spill
-  flop; the four-state reset simulation passed with the volatile SRAM model.
+  flop; the four-state reset simulation passed with the volatile SRAM model
+  (run d7041ab).
 * Hand-off: each SDC of both releases sets the SRAM derates on the eight
   SRAM instances, and `make handoff` reads every hand-off SDC against its
   netlist and the kit's libraries and fails on any timer message (the
@@ -104,26 +105,26 @@ by side at 8 and 7 threads.
 
 ### Targets and results of the ECO's top
 
-| Target | Specification | Measured, run d7041ab | Check |
+| Target | Specification | Measured, run 866b11d | Check |
 |---|---|---|---|
 | Function | bit-exact to `model/dfm_model.py`, SRAM read data valid only after the read edge, no parity error lost after a W1C | every bench run passes, RTL and gate level, with the volatile SRAM model | sign-off `bench`, `gatesim` |
 | Throughput | one result per cycle | 100.00 results per 100 cycles | sign-off `bench`, goal met |
 | Latency | 27 edges read to write, 31 port to port | unchanged, checked exactly | bench run `workload` |
-| Setup at SS, 5% OCV | no negative slack | +8.8 ps (release 1.0: +11.6) | sign-off `slack` |
-| Hold at SS, TT and FF | met | +3.6 ps FF, +9.8 ps TT, +18.8 ps SS | sign-off `slack` |
-| Port budgets | 425 ps in, 470 ps out, 2.0 ns ring | met at every corner and mode; port-register skew 21.3 ps | sign-off `slack`, `clocks` |
+| Setup at SS, 5% OCV | no negative slack | +10.9 ps (release 1.0's RTL: +10.2) | sign-off `slack` |
+| Hold at SS, TT and FF | met | +3.7 ps FF, +9.8 ps TT, +18.8 ps SS | sign-off `slack` |
+| Port budgets | 425 ps in, 470 ps out, 2.0 ns ring | met at every corner and mode; port-register skew 21.6 ps | sign-off `slack`, `clocks` |
 | Clock slew | 60 ps at TT | 56.6 ps | sign-off `clocks` |
 | Signal slew | the kit's 0.32 ns | worst 0.2805 ns at SS | sign-off `electrical` |
 | Static IR drop | 1.5% at the top | 0.88% | sign-off `ir` |
 | Outline, pins | release 1.0's | unchanged | sign-off `frozen` |
-| ECO size | at most 585 cells added, none moved, at most 820 nets rerouted | 539 added, 0 moved, 6 threshold swaps, 0 removed, 988 nets rerouted (open) | sign-off `frozen`, `goals` |
+| ECO size | at most 585 cells added, none moved, at most 820 nets rerouted | 539 added, 0 moved, 0 resized, 0 removed, 954 nets rerouted (open) | sign-off `frozen`, `goals` |
 | Router | no violations | 0 markers after each of the ECO's two routings | figure `eco_route_drc_markers` |
 | Equivalence | final netlist against the resynthesized patched RTL | proved | sign-off `equiv` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` |
 | DRC, LVS | clean | 0 violations in 102 of 506 windows; LVS clean | sign-off `drc`, `lvs` |
-| Power | (for information) | 177.5 mW, workload at TT (release 1.0: 176.8) | sign-off `power` |
-| Own checks | scan flush, reset, clock, flat timing, cells, array | scan flush through all 8 chains passed, and failed on a cut chain; reset simulation, SLVT 1.2%, hold buffers 2.94% of cell area, utilization, array checks passed; clock insertion 479.9 ps SS, 367.6 TT, 305.6 FF over 21,073 flops, skew 58.2, 40.8 and 32.3 ps, neighbouring tiles 6.2 ps at FF, view clock tree paths within 2 ps; flat timing of every hop met in func and shift at SS and FF (worst setup +98.7 ps at SS, hold +43.6 ps at FF); all passed (`make eco1-checks`) | `make eco1-checks`, `make eco1-scan-shift` |
+| Power | (for information) | 177.5 mW, workload at TT (release 1.0's RTL: 176.8) | sign-off `power` |
+| Own checks | scan flush, reset, clock, flat timing, cells, array | scan flush through all 8 chains passed, and failed on a cut chain (run 866b11d); the rest from run d7041ab, as run 866b11d's `make eco1-checks` has not finished: reset simulation, SLVT 1.2%, hold buffers 2.94% of cell area, utilization, array checks passed; clock insertion 479.9 ps SS, 367.6 TT, 305.6 FF over 21,073 flops, skew 58.2, 40.8 and 32.3 ps, neighbouring tiles 6.2 ps at FF, view clock tree paths within 2 ps; flat timing of every hop met in func and shift at SS and FF (worst setup +98.7 ps at SS, hold +43.6 ps at FF); all passed (`make eco1-checks`) | `make eco1-checks`, `make eco1-scan-shift` |
 
 ### Closed and open
 
@@ -136,15 +137,18 @@ by side at 8 and 7 threads.
   markers; its sign-off configuration `signoff/dfm_eco1.toml` with the
   frozen start and the ECO's goals; views of release 1.1 in `views/eco1/`
   and of release 1.0 in `views/`, with the SRAM derates on the SRAM
-  instances; a full sign-off of release 1.0's top with the committed
-  views (SIGNOFF PASS in run d7041ab).
-* Open: the goal `nets_rerouted` (988 against 820, from the change's 711
+  instances; a full sign-off of the top that this commit builds from
+  release 1.0's RTL with the committed views (SIGNOFF PASS on run
+  866b11d's build); no V1.M1.EN.1 or V1.S.1 fault in either top's whole
+  GDS (run 866b11d).
+* Open: the goal `nets_rerouted` (954 against 820, from the change's 711
   nets by the same 15% rule that gave 700 for the spill register alone).
-  The first detailed routing changed the wires of 260 nets beside the
-  change's 716 and the second, for one hold buffer, of 48. Two attempts
-  have missed it: run 1d924f6 (851 against 700) and this run, whose second
-  routing would have been left out had the repair on the extracted wires
-  changed nothing.
+  The change created or reconnected 716 nets; its two detailed routings
+  changed the wires of the others (in run d7041ab, 260 in the first and,
+  for one hold buffer, 48 in the second). Three runs have missed it: run
+  1d924f6 (851 against 700), run d7041ab (988) and run 866b11d (954), whose
+  second routing, for one cell that the repair on the extracted wires
+  changed, would have been left out had that repair changed nothing.
   The release run of release 1.1 and the `--release` runs of all three
   configurations have not run. The control mutant that survives is release
   1.0's feeder gate survivor (`rtl/dfm_feeder.sv:60`), not a line of the
@@ -224,6 +228,11 @@ applies (run d7041ab, section 1.1 of the integration notes).
 
 ### Open
 
+* The top's layout of this release breaks V1.M1.EN.1 at 2 cuts and V1.S.1
+  at 67 places in the south channel, which its sign-off's `drc` did not
+  report (section "V1 rules over the whole die"). The top that this
+  commit builds from the same RTL has none of them; its release run has
+  not run.
 * The top's mutant draw leaves one survivor: the feeder's `u_gate_f3` force
   term stuck at 1 (`rtl/dfm_feeder.sv:60`). It changes only registers that
   no port of `dfm` reads. The feeder's gate bench (`tb/run.sh
