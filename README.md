@@ -39,14 +39,16 @@ the rails of the clock buffer rows: 2 V1.M1.EN.1 faults at (286.965, 4.860)
 and (288.369, 4.860) um and 67 V1.S.1 faults at x 139.49 to 140.18 um, y
 4.860 and 5.130 um, measured on the top rebuilt from commit 2f512e1, whose
 layout scripts are those of e688d39. `flow/dfm/clock.tcl` now draws the
-rails of one net and height that overlap or touch as one rail and keeps
-5 nm of M1 past each end cut. The top that this commit builds from release
-1.0's RTL has release 1.0's tile, outline, pins and pin order, and gives
-SIGNOFF PASS on run 866b11d's build with the views that the build wrote
-(setup +10.2 ps at SS, hold +3.7 ps at FF, 23,179 cells, 3,340.3 um2);
-the Release 1.0 section below describes the release run of e688d39, whose
-top is not free of these faults. The release runs of both releases at this
-commit have not run.
+rails of one net and height that overlap or touch as one rail and keeps 5
+nm of M1 past each end cut. Sign-off's `drc` with `--seed 3` also passed on
+both tops of run 866b11d (0 violations in 102 of 506 windows each); which
+of its windows hold these places was not read. The top that this commit
+builds from release 1.0's RTL has release 1.0's tile, outline, pins and pin
+order, and gives SIGNOFF PASS on run 866b11d's build with the views that
+the build wrote (setup +10.2 ps at SS, hold +3.7 ps at FF, 23,179 cells,
+3,340.3 um2); the Release 1.0 section below describes the release run of
+e688d39, whose top is not free of these faults. The release runs of both
+releases at this commit have not run.
 
 ## Release 1.1
 
@@ -70,8 +72,11 @@ of this section comes from run 866b11d unless another run is named: `make signof
 ECO's stages, scan flushes, hand-off, sign-off of the three configurations
 and the own checks), and the two tops' sign-off repeated at 6 threads each
 on the same build once its views were committed (`rebuilt` had failed in
-`make signoff` on the views of run d7041ab: 1 Liberty entry of release
-1.0's views and 32 to 36 of release 1.1's over sign-off's tolerance).
+`make signoff` on the views of run d7041ab, 1 Liberty entry of release
+1.0's views and 32 to 36 of release 1.1's over sign-off's tolerance, so
+that `make signoff` ended in an error; every other check of that run
+passed). The repeated sign-offs' `record` check found the figures of
+`runs/signoff.csv` that `make signoff` had written again (16 of 16 each).
 
 * ECO's top: SIGNOFF OPEN with 31 checks passed and one open, the ECO's
   own goal `nets_rerouted` (954 against at most 820; `signoff/pending`).
@@ -83,16 +88,19 @@ on the same build once its views were committed (`rebuilt` had failed in
   those of run e688d39 (SIGNOFF PASS); the top, with the redrawn channel
   rails, has 23,179 cells (release 1.0: 23,178) and gave SIGNOFF PASS with
   setup +10.2 ps at SS (release 1.0: +11.6) and hold +3.7 ps at FF.
-  `make test-handoff` saw each hand-off check fail on its bad input.
+  `make checks` passed (clock insertion 476.3 ps at SS, skew 58.3 ps,
+  neighbouring tiles 6.2 ps at FF; flat timing of every hop with setup
+  +98.7 ps at SS and hold +43.5 ps at FF at the worst; no V1 fault in
+  either level's GDS), and `make test-checks` and `make test-handoff` saw
+  each check fail on its bad input.
 * The bench run `parity_clear` sweeps a W1C over 1 to 3 ring edges after an
   error's record and the next failing read over 1 to 5 `clk` edges after
   the W1C, for both buffers. It passes on release 1.1 and fails on release
-  1.0's report (`make test-eco1-bench`: 40 of 60 operand-buffer and 11 of 60
-  result-buffer trials lost).
+  1.0's report (`make test-eco1-bench` at commit aca553a: 40 of 60
+  operand-buffer and 11 of 60 result-buffer trials lost).
 * Scan flush through every chain with the new flops in it passed (chains 4
   to 6 now 364, 365 and 382 flops) and failed on a copy cut at a spill
-  flop; the four-state reset simulation passed with the volatile SRAM model
-  (run d7041ab).
+  flop; the four-state reset simulation passed with the volatile SRAM model.
 * Hand-off: each SDC of both releases sets the SRAM derates on the eight
   SRAM instances, and `make handoff` reads every hand-off SDC against its
   netlist and the kit's libraries and fails on any timer message (the
@@ -124,7 +132,7 @@ on the same build once its views were committed (`rebuilt` had failed in
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` |
 | DRC, LVS | clean | 0 violations in 102 of 506 windows; LVS clean | sign-off `drc`, `lvs` |
 | Power | (for information) | 177.5 mW, workload at TT (release 1.0's RTL: 176.8) | sign-off `power` |
-| Own checks | scan flush, reset, clock, flat timing, cells, array | scan flush through all 8 chains passed, and failed on a cut chain (run 866b11d); the rest from run d7041ab, as run 866b11d's `make eco1-checks` has not finished: reset simulation, SLVT 1.2%, hold buffers 2.94% of cell area, utilization, array checks passed; clock insertion 479.9 ps SS, 367.6 TT, 305.6 FF over 21,073 flops, skew 58.2, 40.8 and 32.3 ps, neighbouring tiles 6.2 ps at FF, view clock tree paths within 2 ps; flat timing of every hop met in func and shift at SS and FF (worst setup +98.7 ps at SS, hold +43.6 ps at FF); all passed (`make eco1-checks`) | `make eco1-checks`, `make eco1-scan-shift` |
+| Own checks | scan flush, reset, clock, flat timing, cells, array, V1 rules | scan flush through all 8 chains passed, and failed on a cut chain; reset simulation, SLVT 1.2%, hold buffers 2.94% of cell area, utilization, array checks passed; clock insertion 480.4 ps SS, 368.0 TT, 305.9 FF over 21,073 flops, skew 58.2, 40.9 and 32.4 ps, neighbouring tiles 6.2 ps at FF, view clock tree paths within 2 ps; flat timing of every hop met in func and shift at SS and FF (worst setup +98.7 ps at SS, hold +43.5 ps at FF); no V1 fault in the whole GDS; all passed (`make eco1-checks`) | `make eco1-checks`, `make eco1-scan-shift` |
 
 ### Closed and open
 
